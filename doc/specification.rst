@@ -1,0 +1,446 @@
+============================================================
+Nichel-LRE loop-restoration parameter estimator
+============================================================
+
+.. contents::
+   :depth: 2
+
+1 Overview
+==========
+
+Nichel-LRE estimates the AV1 loop-restoration parameters of one encoder pipe.
+For every 64x64 luma unit and each of its two 32x32 chroma units it computes
+the symmetric Wiener filter taps in both directions and, for all 16
+self-guided parameter sets, the two projection coefficients and the squared
+error that they leave. Source and post-CDEF samples come in on a 80-bit
+valid/ready stream, and one record per unit goes out on a 64-bit valid/ready
+stream.
+
+The block is one flat level, ``lre`` (top module ``lre_top``), in ASAP7 at
+1.0625 GHz (941 ps). It contains 24 SRAM macros, memory BIST, full scan and
+clock gating. The register port runs on its own 100 MHz clock.
+
+The reference model ``model/lre_model.py`` implements sections 3 to 7 bit for
+bit. Every figure in this document that a test needs is stated once, here or
+in the interface specification.
+
+2 Notation
+==========
+
+All arithmetic is on integers. ``a >> n`` is an arithmetic shift right, so it
+rounds toward minus infinity. ``div(n, d)`` is the quotient of the shared
+divider (section 6.1), rounded toward zero. ``bitlen(m)`` is the number of
+bits of a non-negative ``m``, with ``bitlen(0) = 0``. ``sat(v, w)`` clamps
+``v`` to the ``w``-bit two's-complement range. ``clamp(v, lo, hi)`` clamps to
+``[lo, hi]``.
+
+The planes are Y (code 0), Cb (1) and Cr (2). Code 3 is illegal.
+
+Table 2.1 gives the unit sizes.
+
+============== ========= ========= ====================================
+quantity       luma      chroma    meaning
+============== ========= ========= ====================================
+``N``          64        32        interior side, in samples
+``L``          70        38        side with the 3-sample border
+``W``          7         5         Wiener window side
+``h``          3         2         ``(W - 1) / 2``, Wiener centre index
+``n``          3         2         free taps of one direction
+beats          1,225     361       ``L * L / 4``
+positions      1,024     256       ``(N / 2) ** 2``
+============== ========= ========= ====================================
+
+3 Unit input and means
+======================
+
+3.1 Sample order
+----------------
+
+A unit arrives as ``L * L`` sample pairs in raster order over the bordered
+unit, four pairs a beat. Pair ``(R, C)`` with ``R, C`` in ``0 .. L-1`` is
+pair ``R * L + C`` of the unit. Within a beat, pair ``i`` occupies
+``smp_data[20*i+19 : 20*i]``, with the source sample ``S`` in the upper ten
+bits and the post-CDEF sample ``X`` in the lower ten. Pairs cross row
+boundaries freely inside a beat.
+
+The interior is ``R, C`` in ``3 .. L-4``. Sections 5 and 6 use interior
+coordinates ``(y, x) = (R - 3, C - 3)``, so the border reaches
+``y, x = -3 .. N+2``.
+
+3.2 Means
+---------
+
+While a unit is loaded, the loader sums its interior samples::
+
+    mean_x = (sum of interior X + N*N/2) >> log2(N*N)
+    mean_s = (sum of interior S + N*N/2) >> log2(N*N)
+
+Both means are ten-bit values. The mean-removed samples
+``X - mean_x`` and ``S - mean_s`` are eleven-bit signed values.
+
+3.3 Unit number
+---------------
+
+Every unit that the loader completes gets the next unit number, counting
+from 0 after a core reset and wrapping at 2**14. Aborted units (section 8.2)
+take no number.
+
+4 Wiener statistics
+===================
+
+4.1 Sums
+--------
+
+Statistics are taken at every other row and column of the interior, at
+``(R, C) = (3 + 2p, 3 + 2q)`` for ``p, q`` in ``0 .. N/2 - 1``. At each
+position the window holds ``W * W`` mean-removed post-CDEF samples, indexed
+``k = i * W + j`` for ``i, j`` in ``0 .. W-1``::
+
+    x[k] = X(R - h + i, C - h + j) - mean_x
+    s    = S(R, C) - mean_s
+
+Over all positions of the unit the block forms::
+
+    H[a][b] = sum of x[a] * x[b]      (a <= b; 1,225 luma, 325 chroma)
+    M[a]    = sum of x[a] * s         (49 luma, 25 chroma)
+
+That is 1,274 sums for luma and 350 for chroma, each held in a 32-bit
+two's-complement accumulator. A product is at most 1,023 squared in
+magnitude, so 1,024 positions stay below 2**30 and no sum wraps.
+
+4.2 Lane schedule
+-----------------
+
+The correlation array has 24 lanes, ``k = 1 .. 24``, and a window ring that
+holds ``x[0 .. W*W-1]``. Each cycle of a position has a schedule entry
+``e``. In every entry each lane forms one product, and the product is added
+into the lane's accumulator ``acc(k, e)``.
+
+Luma, 54 entries. The pause heads are ``P = {0, 10, 20, 30, 40}``. The entries
+are listed by this loop::
+
+    for t in 0 .. 48:
+        if t in P: append (pause, t)
+        append (rotate, t)
+
+In ``(rotate, t)`` lane ``k`` forms ``x[t] * x[(t + k) mod 49]``. The 49
+rotation entries form every product of two different window samples exactly
+once, because an unordered pair has exactly one offset in ``1 .. 24`` in one
+of its two orders.
+
+In ``(pause, g)`` lane ``k`` has the tap sample ``m = (g + k) mod 49`` and a
+mode taken from this rule, applied to the pauses in order of ``g`` and to the
+lanes in order of ``k``:
+
+* ``square`` if the square of ``x[m]`` has no slot yet: the lane forms ``x[m] * x[m]``;
+* else ``cross`` if ``x[m] * s`` has no slot yet: the lane forms ``x[m] * s``;
+* else ``idle``: the lane forms 0.
+
+The rule gives every one of the 49 squares and 49 cross terms exactly one
+slot, and leaves 22 of the 120 pause slots idle. The pause tables are listed
+in section 4.4.
+
+Chroma, 25 entries, ``e = t = 0 .. 24``, with no pauses:
+
+* lanes 1 to 12 form ``x[t] * x[(t + k) mod 25]``;
+* lane 13 forms ``x[m] * x[m]`` with ``m = (t + 13) mod 25``;
+* lane 14 forms ``x[m] * s`` with ``m = (t + 14) mod 25``;
+* lanes 15 to 24 form 0.
+
+4.3 Accumulator storage
+-----------------------
+
+``acc(k, e)`` is held in bank ``(k - 1) >> 1``, word ``e``, in bits 31:0
+when ``k`` is odd and in bits 63:32 when ``k`` is even. The first position
+of a unit writes its products without reading the bank, so the banks need no
+clearing. Words that hold idle slots are written with zero sums in luma, and
+words 25 to 63 are never touched in chroma.
+
+The solver finds a sum as follows (``Q = W * W``, ``K = (Q - 1) / 2``, which
+is 24 luma and 12 chroma).
+
+* ``H[a][b]`` with ``a != b``: ``d = (b - a) mod Q``. If ``d <= K`` the sum is
+  in lane ``d`` at the entry of ``(rotate, a)``, else in lane ``Q - d`` at
+  the entry of ``(rotate, b)``.
+* ``H[a][a]``: luma, the pause slot whose mode is ``square`` for ``m = a``;
+  chroma, lane 13 at entry ``(a - 13) mod 25``.
+* ``M[a]``: luma, the pause slot whose mode is ``cross`` for ``m = a``;
+  chroma, lane 14 at entry ``(a - 14) mod 25``.
+
+4.4 Luma pause table
+--------------------
+
+Table 4.1 lists the entry index of each pause and the mode of each lane in
+it. ``S`` is square, ``C`` cross and ``-`` idle; the lane's tap sample is
+``(g + k) mod 49``.
+
+==== ===== ============================================================
+g    entry lanes 1 .. 24
+==== ===== ============================================================
+0    0     S S S S S S S S S S S S S S S S S S S S S S S S
+10   11    C C C C C C C C C C C C C C S S S S S S S S S S
+20   22    - - - - C C C C C C C C C C S S S S S S S S S S
+30   33    - - - - C C C C C C C C C C S S S S S C C C C C
+40   44    - - - - C C C C C - - - - - C C C C C - - - - -
+==== ===== ============================================================
+
+The table is printed by ``model/lre_model.py --pause-table`` and checked
+against this section by the model's self-test.
+
+5 Wiener solver
+===============
+
+5.1 Rounds
+----------
+
+The solver finds the horizontal taps ``hz`` and the vertical taps ``vt`` of a
+symmetric filter of ``W`` taps whose taps sum to 128. It starts from the
+default taps and runs three rounds, each a horizontal step followed by a
+vertical step::
+
+    hz = vt = default
+    for round in 1 .. 3:
+        hz = step(horizontal, vt) or keep hz, flag bit 2*(round-1)
+        vt = step(vertical,   hz) or keep vt, flag bit 2*(round-1)+1
+
+A step that ends singular (section 5.4) keeps the direction's previous taps
+and sets its flag bit. Table 5.1 gives the default taps and the clamping
+range of each free tap.
+
+========= ======================== ============ =========== ===========
+plane     default taps             tap 0 range  tap 1 range tap 2 range
+========= ======================== ============ =========== ===========
+luma      3 -7 15 106 15 -7 3      -5 .. 10     -23 .. 8    -17 .. 46
+chroma    -7 15 112 15 -7          (fixed at 0) -23 .. 8    -17 .. 46
+========= ======================== ============ =========== ===========
+
+The free taps of a direction are ``u[0 .. n-1]``: luma taps 0, 1 and 2,
+chroma taps 1 and 2. The full taps are
+``u[0], .., u[n-1], c, u[n-1], .., u[0]`` with the centre
+``c = 128 - 2 * (u[0] + .. + u[n-1])``.
+
+5.2 Contraction and folding
+---------------------------
+
+A step along one direction takes the other direction's full taps ``t``. For
+the horizontal step ``Md(i, j) = M[i*W + j]`` and
+``Hd(i1, j1, i2, j2) = H[i1*W + j1][i2*W + j2]``. For the vertical step the
+indices swap: ``Md(i, j) = M[j*W + i]`` and
+``Hd(i1, j1, i2, j2) = H[j1*W + i1][j2*W + i2]``. ``H`` is symmetric. All
+sums below are exact and fit in 64-bit two's complement::
+
+    A[j]      = sum over i      of t[i] * Md(i, j)
+    B[j1][j2] = sum over i1, i2 of (t[i1] * t[i2]) * Hd(i1, j1, i2, j2)
+
+The sets ``G_p = {p, W-1-p}`` for ``p < h`` and ``G_h = {h}`` fold the
+symmetric taps::
+
+    A'[p]    = sum over j in G_p of A[j]
+    B'[p][q] = sum over j1 in G_p, j2 in G_q of B[j1][j2]
+
+The centre is eliminated with the tap-sum constraint. For ``p, q < h`` (``h``
+equals ``n``)::
+
+    K[p][q] = B'[p][q] - 2*B'[p][h] - 2*B'[h][q] + 4*B'[h][h]
+    r[p]    = 16384 * (A'[p] - 2*A'[h]) - 128 * (B'[p][h] - 2*B'[h][h])
+
+5.3 Normalization
+-----------------
+
+``m`` is the largest magnitude among all ``K[p][q]`` and ``r[p]``, and
+``sh = max(0, bitlen(m) - 23)``. Every ``K`` and ``r`` is shifted right by
+``sh``, which leaves each inside 24-bit two's complement. From here on the
+solver holds ``K`` and ``r`` as 32-bit values, and ``D[p]`` is the diagonal
+``K[p][p]`` as normalized.
+
+5.4 Elimination and back substitution
+-------------------------------------
+
+Gaussian elimination runs without pivoting::
+
+    for k in 0 .. n-1:
+        piv = K[k][k]
+        if piv <= 0 or piv < (D[k] >> 10): the step is singular; stop
+        for i in k+1 .. n-1:
+            f = sat(div(K[i][k] * 16384, piv), 24)
+            for j in k+1 .. n-1:
+                K[i][j] = sat(K[i][j] - ((f * K[k][j]) >> 14), 32)
+            r[i] = sat(r[i] - ((f * r[k]) >> 14), 32)
+
+    for k in n-1 down to 0:
+        num  = r[k] - sum over j > k of K[k][j] * u[j]
+        u[k] = clamp(div(num, K[k][k]), range of free tap k)
+
+``num`` fits in 48 bits. A clamped ``u`` is used at once by the rows above
+it.
+
+5.5 Flat and degenerate units
+-----------------------------
+
+A flat unit makes every sum zero, so the first pivot is zero and every step
+is singular: the record carries the default taps and all six flag bits. A
+pivot below ``D[k] >> 10`` marks a near-singular system (identical rows,
+ramps), and the step keeps the previous taps in the same way.
+
+6 Self-guided pipe
+==================
+
+6.1 Shared divider
+------------------
+
+``lre_div`` divides a 48-bit signed numerator by a 32-bit signed divisor and
+returns the quotient rounded toward zero, saturated to 32-bit two's
+complement. A zero divisor returns ``2**31 - 1`` for a non-negative numerator
+and ``-2**31`` for a negative one, with its flag set, after the same latency.
+The Wiener solver and the self-guided pipe share it round-robin.
+
+6.2 Parameter sets
+------------------
+
+Each unit is filtered once for each of the 16 parameter sets of AV1's
+self-guided restoration. A set has a radius-2 filter with strength ``s0`` and
+a radius-1 filter with strength ``s1``; a radius given as 0 in table 6.1 is
+disabled.
+
+=== ==== ==== ===== ======  === ==== ==== ===== ======
+set r0   r1   s0    s1      set r0   r1   s0    s1
+=== ==== ==== ===== ======  === ==== ==== ===== ======
+0   2    1    140   3236    8   2    1    30    925
+1   2    1    112   2158    9   2    1    25    863
+2   2    1    93    1618    10  0    1    --    2589
+3   2    1    80    1438    11  0    1    --    1618
+4   2    1    70    1295    12  0    1    --    1177
+5   2    1    58    1177    13  0    1    --    925
+6   2    1    47    1079    14  2    0    56    --
+7   2    1    37    996     15  2    0    22    --
+=== ==== ==== ===== ======  === ==== ==== ===== ======
+
+6.3 Box terms
+-------------
+
+For each enabled radius ``r`` with strength ``s``, and every ``(y, x)`` with
+``y, x`` in ``-1 .. N`` (one sample outside the interior, so a pass covers
+``(N + 2) ** 2`` positions)::
+
+    cnt = (2r + 1) ** 2                              (25 or 9)
+    sum = sum of X(y+dy, x+dx)      for dy, dx in -r .. r
+    sq  = sum of X(y+dy, x+dx) ** 2 for dy, dx in -r .. r
+    a   = (sq + 8) >> 4
+    b   = (sum + 2) >> 2
+    p   = max(0, a * cnt - b * b)
+    z   = (p * s + 2**19) >> 20
+    A   = xtab(min(z, 255))
+    B   = ((256 - A) * sum * inv + 2048) >> 12        (inv = 164 for r = 2, 455 for r = 1)
+
+``xtab(0) = 1``, ``xtab(255) = 256``, and for ``z`` in ``1 .. 254``
+``xtab(z) = (513 * z + 1) // (2 * z + 2)``, which is ``256 * z / (z + 1)``
+rounded half up.
+
+6.4 Filter and projection
+-------------------------
+
+For every interior sample ``(y, x)``, with weight 4 on the centre and its
+four edge neighbours and 3 on the four corners of the 3x3 neighbourhood::
+
+    aw  = sum of w * A(y+dy, x+dx)    for dy, dx in -1 .. 1
+    bw  = sum of w * B(y+dy, x+dx)
+    flt = (aw * X(y, x) + bw + 256) >> 9
+    f   = flt - (X(y, x) << 4)             (0 for a disabled radius)
+    d   = (S(y, x) - X(y, x)) << 4
+
+The radius-2 filter gives ``f0`` and the radius-1 filter ``f1``. Over the
+``N * N`` interior samples the pass accumulates six 48-bit signed sums::
+
+    H00 = sum f0*f0    H01 = sum f0*f1    H11 = sum f1*f1
+    C0  = sum f0*d     C1  = sum f1*d     Q   = sum d*d
+
+6.5 Solution
+------------
+
+``m`` is the largest magnitude among ``H00, H01, H11, C0, C1``, and
+``sh = max(0, bitlen(m) - 15)``. ``h00, h01, h11, c0, c1`` are those sums
+shifted right by ``sh``.
+
+* Sets 0 to 9: ``det = h00*h11 - h01*h01``. If ``det <= 0`` both coefficients
+  are 0 and the set's flag is set. Otherwise
+  ``xq0 = div((h11*c0 - h01*c1) * 128, det)`` and
+  ``xq1 = div((h00*c1 - h01*c0) * 128, det)``.
+* Sets 10 to 13 (radius 2 disabled): ``xq0 = 0``. If ``h11 <= 0`` then
+  ``xq1 = 0`` and the flag is set, else ``xq1 = div(c1 * 128, h11)``.
+* Sets 14 and 15 (radius 1 disabled): ``xq1 = 0``. If ``h00 <= 0`` then
+  ``xq0 = 0`` and the flag is set, else ``xq0 = div(c0 * 128, h00)``.
+
+Both coefficients are then clamped to ``-128 .. 127``. A disabled filter
+contributes nothing, so its row of the 2x2 system is zero and the plain
+determinant would be zero for every unit; sets 10 to 15 solve the
+one-variable equation instead.
+
+The squared error of the set is computed from the unshifted sums and clamped
+to ``0 .. 2**32 - 1``::
+
+    err = (16384*Q - 256*(xq0*C0 + xq1*C1)
+           + xq0*xq0*H00 + 2*xq0*xq1*H01 + xq1*xq1*H11) >> 22
+
+This is the sum over the interior of
+``(S - X - (xq0*f0 + xq1*f1) / 2048) ** 2``, exactly, before the shift.
+
+7 Result record
+===============
+
+Each unit gives one record of 19 beats on ``res_data``. ``res_last`` marks
+beat 18. Table 7.1 gives the fields; taps and coefficients are signed and
+sign-extended to their field.
+
+====== ========= ==================================================
+beat   bits      field
+====== ========= ==================================================
+0      1:0       plane
+0      15:2      unit number
+0      21:16     Wiener singular flags, bit ``2*(round-1)`` horizontal
+0      37:22     self-guided singular flags, bit ``set``
+0      47:38     ``mean_x``
+0      57:48     ``mean_s``
+0      63:58     record marker ``6'b101101``
+1      15:0      horizontal tap 0 (0 for chroma)
+1      31:16     horizontal tap 1
+1      47:32     horizontal tap 2
+1      63:48     horizontal centre tap
+2      63:0      vertical taps, as beat 1
+3+k    15:0      set ``k``: ``xq0``
+3+k    31:16     set ``k``: ``xq1``
+3+k    63:32     set ``k``: ``err``
+====== ========= ==================================================
+
+Records leave in unit order.
+
+8 Operation
+===========
+
+8.1 Engines and buffering
+-------------------------
+
+The unit buffer has two copies. The loader fills the free copy while the two
+engines work on loaded ones. The correlation array with the Wiener solver is
+one engine, the self-guided pipe the other. Each engine takes units in
+arrival order and may work on a different copy from the other. A copy is
+free again when both engines have finished reading it. The packer sends a
+unit's record when both engines have finished that unit.
+
+8.2 Framing
+-----------
+
+After a core reset, and after an aborted unit, the loader drops beats until
+one has ``smp_first`` high. A beat with ``smp_first`` high starts a unit,
+and its ``smp_plane`` gives the plane; ``smp_plane`` is not read on other
+beats. The unit then takes exactly its number of beats (table 2.1).
+
+* A beat with ``smp_first`` high before the unit is complete aborts the unit
+  and starts a new one. The error count is incremented.
+* A first beat with plane code 3 aborts the unit, and the loader drops beats
+  until the next ``smp_first``. The error count is incremented.
+* A beat without ``smp_first`` where a unit should start is dropped. The
+  first such beat after a completed unit increments the error count; the
+  others of the same run do not.
+
+The error count saturates at 255 and is cleared by a register write
+(interface specification, section 4).

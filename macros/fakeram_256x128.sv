@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.sv : simulation model of the 256x128 single-port macro
+// ----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+
+  // A write cycle leaves the read data undefined; an idle cycle keeps it.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        rd_out <= 'x;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule

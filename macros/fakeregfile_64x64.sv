@@ -1,0 +1,44 @@
+// ----------------------------------------------------------------------------
+// fakeregfile_64x64.sv : simulation model of the 64x64 two-port macro
+// ----------------------------------------------------------------------------
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [0:63];
+
+  // Both ports run on one clock in this design. A read of the word that is
+  // written on the same edge returns unknown data and must never happen.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in && wen_in) begin
+      assert (waddr_in != raddr_in)
+        else $error("fakeregfile_64x64: read and write of word %0d on one edge", raddr_in);
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
