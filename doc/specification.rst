@@ -20,8 +20,7 @@ The block is one flat level, ``lre`` (top module ``lre_top``), in ASAP7 at
 1.0625 GHz (941 ps). It contains 24 SRAM macros, memory BIST, full scan and
 clock gating. The register port runs on its own 100 MHz clock.
 
-The reference model ``model/lre_model.py`` implements sections 3 to 7 bit for
-bit. Every figure in this document that a test needs is stated once, here or
+The reference model in ``model/`` implements sections 3 to 8 bit for bit. Every figure in this document that a test needs is stated once, here or
 in the interface specification.
 
 2 Notation
@@ -381,8 +380,9 @@ to ``0 .. 2**32 - 1``::
     err = (16384*Q - 256*(xq0*C0 + xq1*C1)
            + xq0*xq0*H00 + 2*xq0*xq1*H01 + xq1*xq1*H11) >> 22
 
-This is the sum over the interior of
-``(S - X - (xq0*f0 + xq1*f1) / 2048) ** 2``, exactly, before the shift.
+Before the shift the value is exactly 2**22 times the sum over the interior
+of ``(S - X - (xq0*f0 + xq1*f1) / 2048) ** 2``, so ``err`` is that sum
+rounded down.
 
 7 Result record
 ===============
@@ -442,5 +442,200 @@ beats. The unit then takes exactly its number of beats (table 2.1).
   first such beat after a completed unit increments the error count; the
   others of the same run do not.
 
-The error count saturates at 255 and is cleared by a register write
+A beat counts at most one error. The error count saturates at 255 and is cleared by a register write
 (interface specification, section 4).
+
+9 Cycle budget
+==============
+
+The self-guided pipe paces the block. Table 9.1 gives the budget of one luma
+unit with its two chroma units at 24 lanes.
+
+=================================== ================= ==================
+step                                luma 64x64        each chroma 32x32
+=================================== ================= ==================
+load, four pairs a beat             1,225 beats       361 beats
+correlation, 54 or 25 a position    55,296            6,400
+Wiener solve (six steps)            about 9,000       about 2,500
+self-guided, 16 passes              70,816            19,104
+=================================== ================= ==================
+
+A self-guided pass covers ``(N + 2) ** 2`` positions at one a cycle plus a
+fill sweep of ``N + 6`` cycles, so the pipe needs 109,024 cycles for the
+three units. The load is hidden by the second buffer copy, and the array
+with the solver (about 81,000 cycles for the three units) runs beside the
+pipe. The specification's limit is 120,000 cycles for the three units; the
+design aims at 115,000 or less to keep margin for divider waits and output
+stalls. The testbench's workload run measures it as ``FIGURE sb_cycles``.
+
+10 Memories
+===========
+
+All 24 macros sit behind wrappers that hold the BIST muxes and a local BIST
+register stage. Table 10.1 lists them.
+
+=================== ============== ===== ================================== ===============
+use                 macro          count instances                          size (um)
+=================== ============== ===== ================================== ===============
+unit buffer         256x128, 1RW   8     ``u_ubuf.g_mem[0..7].u_ram``       16.72 x 84.0
+correlation banks   64x64, 1R1W    12    ``u_corr.g_bank[0..11].u_ram``     8.36 x 28.0
+self-guided rows    128x64, 1R1W   4     ``u_sgr.g_mem[0..3].u_ram``        8.36 x 33.6
+=================== ============== ===== ================================== ===============
+
+The macros have a typical timing view only, with 218 ps from clock to read
+data and 50 ps of setup and hold on every input. Their arcs take a 10% derate
+in every mode, and every figure that rests on them is an estimate. The
+project's simulation models follow the macros' pins. A read of a two-port
+macro word on the edge that writes it returns unknown data, and the models
+flag it as an error; the design never does it.
+
+11 Clocks, resets and modes
+===========================
+
+11.1 Clocks
+-----------
+
+``clk`` runs the datapath, BIST and the core registers. ``reg_clk`` runs the
+register port and its side of the crossings. Table 11.1 gives the modes,
+which differ only by case analysis.
+
+====== =========== ======================= =========== ========= =========
+mode   ``clk``     ``reg_clk``             test_mode   scan_en   bist_en
+====== =========== ======================= =========== ========= =========
+func   941 ps      10 ns                   0           0         0
+bist   941 ps      10 ns                   0           0         1
+shift  5 ns        muxed to ``clk``        1           free      0
+====== =========== ======================= =========== ========= =========
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in every mode. Cells
+and nets take 5% derates early and late.
+
+In shift mode ``scan_en`` is left free, so that the capture paths between the
+two register domains, which both run from ``clk`` in test mode, are timed and
+repaired like the shift paths.
+
+11.2 Crossings
+--------------
+
+Every crossing between ``clk`` and ``reg_clk`` is a two-flop synchronizer or
+a four-phase handshake whose data is held stable while the other side samples
+it. In func and bist mode each crossing is bounded by a maximum delay of one
+``clk`` period and has no hold check; none is timed as a synchronous path.
+``bist_start``, ``rst_n`` and ``reg_rst_n`` enter through synchronizers.
+``bist_done`` and ``bist_fail`` are registered and change only at the end or
+start of a run.
+
+11.3 Resets
+-----------
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer, whose output asserts with the pin. Every other flop takes its
+reset synchronously from that output, because no ASAP7 scan flop has an
+asynchronous reset. ``smp_ready``, ``res_valid`` and ``reg_ack`` are gated by
+the synchronizer outputs, so no port accepts a transfer in the cycle in which
+its reset asserts. Each reset is also synchronized into the other domain. The
+minimum reset length is 40 ns for both pins. What a reset of one domain alone
+does is given in the interface specification, section 4.
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+Every flop except the four flops of the two reset synchronizers is a scan
+flop. Synthesis maps flops to ``DFFHQNx1``, and the flow swaps each for
+``SDFHx1`` and stitches 16 chains by location, with lengths within 10% of
+each other. In test mode the register domain runs from ``clk`` and the
+reset synchronizers pass their pins through, so one clock shifts every chain
+and no lockup latch is needed. ``SDFHx1`` has only an inverted output, so
+the chains invert between some flops; the chain order view states the
+polarity of each.
+
+12.2 Clock gating
+-----------------
+
+Register groups that share an enable are clocked through ``lre_cg``, which
+holds one ``ICGx1`` cell. The enable is ORed with the synchronous reset, so
+reset always reaches the gated flops, and the test enable is ``scan_en``, so
+every chain shifts. Synthesis runs no clock-gating pass of its own.
+
+12.3 Memory BIST
+----------------
+
+A March C- run tests the three macro groups in parallel and reports a fail
+bit per macro (interface specification, section 5). The bank compare uses the
+lanes' adder registers with the product forced to zero, so the compare adds
+no load to the bank read-data nets that close the accumulate loop.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The core is a rectangle of 1.25:1, width to height, sized so that standard
+cells and macros fill 52% of it at synthesis. The macros take 15,170 um2.
+The outline is set from the trial synthesis and fixed at RTL freeze (section
+15 gives the figures).
+
+13.2 Placement of units
+-----------------------
+
+Data flows from west to east. The loader sits at the west edge next to the
+sample pins. The eight unit-buffer macros stand in one row across the middle
+of the core, because both engines read them. The correlation banks stand in
+a row in the north band over their lanes, and the self-guided pipe with its
+four macros fills the south band. The Wiener solver, divider, packer,
+registers and BIST controller sit at the east edge next to the result pins.
+
+Every macro has its pins on one vertical edge on M4. Macros therefore stand
+in pairs, one turned (MY), with their pin edges facing a shared channel, and
+no pin edge faces a die edge or another macro's back without a channel. The
+channels carry soft placement blockages so that only the logic that talks to
+the pair lands there. Each bank sits within about 15 um of its lane pair's
+adders.
+
+13.3 Keep-out and pins
+----------------------
+
+The 30 x 30 um square at the southwest corner is kept for the chip's process
+and thermal monitor. It carries a hard placement blockage with a halo and
+routing blockages on M1 to M5, and no power strap below M6 enters it, so only
+M6 and M7 cross it. Sample pins are on the west edge north of the keep-out,
+result pins on the east edge, and clock, reset, register, scan and BIST pins
+on the north edge. The south edge has no pins.
+
+13.4 Power grid
+---------------
+
+M1 and M2 carry the cell rails and M5 and M6 the straps. M7 straps are the
+block's supply pins, on which the chip's M8 grid lands. Each macro is joined
+by an M5 grid over its M4 supply pins. Signals use M1 to M7. IR drop is
+judged with feed points where the chip's M8 straps, assumed at a 40 um pitch,
+cross the block's M7 straps. The specification's limit is 3% on each rail.
+
+14 Timing budgets
+=================
+
+Table 14.1 gives the paths that set the clock, at the slow corner (941 ps,
+30 ps setup uncertainty).
+
+================================ =============================================== ==========
+path                             budget                                          margin
+================================ =============================================== ==========
+bank read to adder register      240 access with derate, 15 wire, 220 add, 25     about 400
+                                 setup
+ring head to 24 multipliers      group registers, each driving at most six lanes  one stage
+                                 within about 40 um
+macro inputs, hold at FF         55 ps with derate; macro clocks about 50 ps      about 9
+                                 ahead of their driving flops
+sample inputs                    376 ps outside, registered at the boundary       >= 400
+result outputs                   470 ps outside, skid buffer flops at the port    >= 400
+register port                    4.0 ns each way on a 10 ns clock                 >= 5,000
+scan shift                       2.25 ns outside on a 5 ns clock                  >= 2,000
+================================ =============================================== ==========
+
+BIST is timed at 941 ps as a mode of its own. Its buses are registered in
+every wrapper, so they add one mux to the macro inputs and nothing to the
+read side.
