@@ -301,6 +301,8 @@ self-guided restoration. A set has a radius-2 filter with strength ``s0`` and
 a radius-1 filter with strength ``s1``; a radius given as 0 in table 6.1 is
 disabled.
 
+Table 6.1 lists the 16 parameter sets.
+
 === ==== ==== ===== ======  === ==== ==== ===== ======
 set r0   r1   s0    s1      set r0   r1   s0    s1
 === ==== ==== ===== ======  === ==== ==== ===== ======
@@ -347,7 +349,8 @@ four edge neighbours and 3 on the four corners of the 3x3 neighbourhood::
     f   = flt - (X(y, x) << 4)             (0 for a disabled radius)
     d   = (S(y, x) - X(y, x)) << 4
 
-The radius-2 filter gives ``f0`` and the radius-1 filter ``f1``. Over the
+The radius-2 filter gives ``f0`` and the radius-1 filter ``f1``. Both ``f`` and ``d``
+stay inside 16-bit two's complement. Over the
 ``N * N`` interior samples the pass accumulates six 48-bit signed sums::
 
     H00 = sum f0*f0    H01 = sum f0*f1    H11 = sum f1*f1

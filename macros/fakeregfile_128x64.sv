@@ -16,6 +16,25 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
 
+  // Fault injection for the BIST testbench
+  // +macro_fault=NAME sticks data bit 3 at one in every macro whose instance
+  // path contains NAME.
+  string instance_path;
+  string fault_name;
+  logic  fault_on;
+
+  initial begin
+    instance_path = $sformatf("%m");
+    fault_on = 1'b0;
+    if ($value$plusargs("macro_fault=%s", fault_name)) begin
+      for (int start = 0; start + fault_name.len() <= instance_path.len(); start++) begin
+        if (instance_path.substr(start, start + fault_name.len() - 1) == fault_name) begin
+          fault_on = 1'b1;
+        end
+      end
+    end
+  end
+
   // Both ports run on one clock in this design. A read of the word that is
   // written on the same edge returns unknown data and must never happen.
   always_ff @(posedge rclk) begin
@@ -37,7 +56,7 @@ module fakeregfile_128x64 (
 
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in) | {60'd0, fault_on, 3'd0};
     end
   end
 
