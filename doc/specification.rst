@@ -270,8 +270,10 @@ Gaussian elimination runs without pivoting::
         num  = r[k] - sum over j > k of K[k][j] * u[j]
         u[k] = clamp(div(num, K[k][k]), range of free tap k)
 
-``num`` fits in 48 bits. A clamped ``u`` is used at once by the rows above
-it.
+``num`` fits in 48 bits. ``u[k]`` is clamped to the range of its tap in
+table 5.1 (for chroma ``u[0]`` is tap 1), and a clamped ``u`` is used at once
+by the rows above it. The near-singular test cannot trigger at ``k = 0``,
+where the pivot is ``D[0]`` itself.
 
 5.5 Flat and degenerate units
 -----------------------------
