@@ -24,25 +24,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lre_tb",
-    "files": ["tb/lre_tb.sv"],
+    "files": [
+      "tb/lre_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=singular",
+      "+test=framing",
+      "+test=regs",
+      "+test=bist",
+      "+test=bist_fault +macro_fault=g_bank[5]",
+      "+test=bist_busy",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=luma_stall"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lre_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lre_func.sdc"]},
-  "goal": {"figure": "bench_sb_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sb_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

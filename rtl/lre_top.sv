@@ -90,7 +90,10 @@ module lre_top (
   // BIST mode for control; the raw pin drives the macro muxes
   logic bist_mode;
 
-  lre_sync u_sync_bist_en (
+  // Resets to BIST mode so that no beat is taken before the pin is seen
+  lre_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_bist_en (
     .clk   (clk),
     .rst_n (rst_n_core),
     .d     (bist_en),
