@@ -64,8 +64,8 @@
       "+test=singular",
       "+test=framing",
       "+test=regs",
-      "+test=bist",
-      "+test=bist_fault +macro_fault=g_bank[5]",
+      "+test=bist_fault +macro_fault=[3]",
+      "+test=bist_fault +macro_fault=u_ram",
       "+test=bist_busy",
       "+test=reset_core",
       "+test=reset_reg",

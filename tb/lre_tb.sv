@@ -15,6 +15,7 @@ module lre_tb;
   localparam int  MAX_UNITS     = 64;
   localparam int  RECORD_BEATS  = 19;
   localparam int  DETAIL_LIMIT  = 12;
+  localparam int  SB_LIMIT      = 120000;
 
   localparam real SETTLE_NS     = 0.02;
   localparam real MONITOR_NS    = 0.04;
@@ -754,6 +755,8 @@ module lre_tb;
     if (record_end_cycle.size() == 6) begin
       sb_cycles = record_end_cycle[5] - record_end_cycle[2];
       $display("FIGURE sb_cycles %0d", sb_cycles);
+      check(sb_cycles <= SB_LIMIT, $sformatf("%0d cycles for a luma unit and its chroma units, limit %0d",
+                                             sb_cycles, SB_LIMIT));
     end else begin
       fail("sb_natural did not give six records");
     end
@@ -925,31 +928,63 @@ module lre_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // bist and bist_fault: two runs, by pin and by register
+  // bist_busy and bist_fault: refusals, then two runs, by pin and by register
   // --------------------------------------------------------------------------
-  task automatic run_bist(input bit faulty);
-    logic [31:0] want_status;
-    logic [31:0] want_result;
-    logic [31:0] first_cycles;
-    logic [31:0] rdata;
-    longint      cycles;
-    int          waited;
 
-    load_case("chroma_mix");
-    power_on_reset();
-    want_status = faulty ? BIST_DONE | BIST_FAIL | BIST_MODE : BIST_DONE | BIST_MODE;
-    want_result = faulty ? 32'h0000_2000 : 32'd0;
+  // The macro models stick data bit 3 in every macro whose instance path
+  // contains the +macro_fault string. The expected fail bits are found the
+  // same way from the instance names of the interface specification, table 5.1.
+  function automatic logic [31:0] faulty_macros(input string fault_name);
+    string       path;
+    logic [31:0] bits;
+    int          last;
+    bits = 32'd0;
+    if (fault_name.len() == 0) begin
+      return bits;
+    end
+    for (int m = 0; m < 24; m++) begin
+      if (m < 8) begin
+        path = $sformatf("lre_tb.dut.u_ubuf.g_mem[%0d].u_ram.u_macro", m);
+      end else if (m < 20) begin
+        path = $sformatf("lre_tb.dut.u_corr.g_bank[%0d].u_ram.u_macro", m - 8);
+      end else begin
+        path = $sformatf("lre_tb.dut.u_sgr.g_mem[%0d].u_ram.u_macro", m - 20);
+      end
+      last = path.len() - fault_name.len();
+      for (int start = 0; start <= last; start++) begin
+        if (path.substr(start, start + fault_name.len() - 1) == fault_name) begin
+          bits[m] = 1'b1;
+        end
+      end
+    end
+    return bits;
+  endfunction
 
-    // Starts outside BIST mode are refused
+  // Starts with bist_en low are refused
+  task automatic bist_refused_outside();
     bist_pin_start();
     reg_write(ADDR_BIST_CTRL, 32'd1);
     repeat (200) @(negedge clk);
     check(!bist_done, "BIST ran with bist_en low");
     reg_expect(ADDR_BIST_STATUS, BIST_REFUSED, 32'h1F);
+  endtask
 
-    // Run 1, by the pin; a beat waits on the stream throughout
-    set_bist_en(1'b1);
-    push_unit(0);
+  // Run 1 by the pin, run 2 by register with a pin start refused while busy.
+  // Enters in BIST mode with a refused start behind it.
+  task automatic bist_two_runs(input logic [31:0] want_result);
+    logic [31:0] want_status;
+    logic [31:0] first_cycles;
+    logic [31:0] rdata;
+    longint      cycles;
+    int          waited;
+    int          sent_before;
+    bit          faulty;
+
+    faulty      = want_result != 32'd0;
+    want_status = faulty ? BIST_DONE | BIST_FAIL | BIST_MODE : BIST_DONE | BIST_MODE;
+    sent_before = source_sent;
+
+    // Run 1
     reg_expect(ADDR_BIST_STATUS, BIST_REFUSED | BIST_MODE, 32'h1F);
     bist_pin_start();
     wait_bist_done(cycles, 40000);
@@ -961,7 +996,7 @@ module lre_tb;
     check(first_cycles[15:0] != 16'd0 && longint'(first_cycles) <= cycles && longint'(first_cycles) + 10 >= cycles,
           $sformatf("BIST_CYCLES %0d, measured %0d from the pin", first_cycles, cycles));
 
-    // Run 2, by register; a pin start while busy is refused
+    // Run 2
     reg_write(ADDR_BIST_CTRL, 32'd1);
     waited = 0;
     while (bist_done && waited < 400) begin
@@ -971,10 +1006,8 @@ module lre_tb;
     check(!bist_done, "bist_done held after a register start");
     reg_read(ADDR_BIST_STATUS, rdata);
     check((rdata & 32'h1D) == (BIST_BUSY | BIST_MODE), $sformatf("BIST_STATUS %h during a run", rdata));
-    if (faulty) begin
-      reg_read(ADDR_BIST_RESULT, rdata);
-      check((rdata & ~want_result) == 32'd0, $sformatf("BIST_RESULT %h during a run", rdata));
-    end
+    reg_read(ADDR_BIST_RESULT, rdata);
+    check((rdata & ~want_result) == 32'd0, $sformatf("BIST_RESULT %h during a run", rdata));
     bist_pin_start();
     wait_bist_done(cycles, 40000);
     check(bist_fail == faulty, $sformatf("bist_fail %b after run 2", bist_fail));
@@ -983,41 +1016,18 @@ module lre_tb;
     reg_read(ADDR_BIST_CYCLES, rdata);
     check(rdata + 4 >= first_cycles && rdata <= first_cycles + 4,
           $sformatf("BIST_CYCLES %0d on run 2, %0d on run 1", rdata, first_cycles));
-    check(source_sent == 0, "beats taken in BIST mode");
-
-    if (faulty) begin
-      // A core reset clears the BIST results
-      flush_traffic();
-      core_reset(0, 0);
-      repeat (10) @(negedge clk);
-      #(SETTLE_NS);
-      check(!bist_done && !bist_fail, "bist_done or bist_fail held through a core reset");
-      reg_expect(ADDR_BIST_RESULT, 32'd0, 32'hFFFF_FFFF);
-      reg_expect(ADDR_BIST_STATUS, BIST_MODE, 32'h1F);
-      set_bist_en(1'b0);
-    end else begin
-      // Back to traffic; unit numbers restart after the run
-      set_bist_en(1'b0);
-      unit_expected = 0;
-      wait_records(1, 60000);
-      expect_drained();
-      #(SETTLE_NS);
-      check(bist_done && !bist_fail, "bist_done or bist_fail changed by traffic");
-      reg_expect(ADDR_BIST_STATUS, BIST_DONE | BIST_REFUSED, 32'h1F);
-    end
+    check(source_sent == sent_before, "beats taken in BIST mode");
   endtask
 
-  // --------------------------------------------------------------------------
-  // bist_busy: BIST mode raised inside a unit
-  // --------------------------------------------------------------------------
   task automatic run_bist_busy();
-    longint cycles;
     load_case("chroma_mix");
     power_on_reset();
     set_source(0, 0, 0);
     set_sink(100, 0, 0);
+    bist_refused_outside();
 
-    // The interrupted unit is not compared
+    // BIST mode raised inside a unit: starts are refused, and the unit is
+    // finished afterwards but not compared
     sink_compare = 1'b0;
     push_unit(0);
     expect_queue.delete();
@@ -1035,19 +1045,49 @@ module lre_tb;
     wait_dp_idle(200);
     sink_compare = 1'b1;
 
-    // A run that passes, then traffic
+    // Two clean runs; a unit waits on the stream throughout
     set_bist_en(1'b1);
-    bist_pin_start();
-    wait_bist_done(cycles, 40000);
-    check(!bist_fail, "bist_fail after the run following the interrupted unit");
-    reg_expect(ADDR_BIST_STATUS, BIST_DONE | BIST_MODE, 32'h1F);
-    reg_expect(ADDR_BIST_RESULT, 32'd0, 32'hFFFF_FFFF);
+    push_unit(1);
+    bist_two_runs(32'd0);
+
+    // Back to traffic; unit numbers restart after the run
     set_bist_en(1'b0);
     unit_expected = 0;
-    push_unit(1);
     wait_records(2, 60000);
     expect_drained();
+    #(SETTLE_NS);
+    check(bist_done && !bist_fail, "bist_done or bist_fail changed by traffic");
+    reg_expect(ADDR_BIST_STATUS, BIST_DONE | BIST_REFUSED, 32'h1F);
     check(records_compared == 1, $sformatf("%0d records compared, expected 1", records_compared));
+  endtask
+
+  task automatic run_bist_fault();
+    string       fault_name;
+    logic [31:0] want_result;
+
+    if (!$value$plusargs("macro_fault=%s", fault_name)) begin
+      fault_name = "";
+    end
+    want_result = faulty_macros(fault_name);
+    check(want_result != 32'd0, $sformatf("+macro_fault=%s names no macro", fault_name));
+    $display("fault in %s: BIST_RESULT %h expected", fault_name, want_result);
+
+    load_case("chroma_mix");
+    power_on_reset();
+    bist_refused_outside();
+    set_bist_en(1'b1);
+    push_unit(0);
+    bist_two_runs(want_result);
+
+    // A core reset clears the BIST results
+    flush_traffic();
+    core_reset(0, 0);
+    repeat (10) @(negedge clk);
+    #(SETTLE_NS);
+    check(!bist_done && !bist_fail, "bist_done or bist_fail held through a core reset");
+    reg_expect(ADDR_BIST_RESULT, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BIST_STATUS, BIST_MODE, 32'h1F);
+    set_bist_en(1'b0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1365,8 +1405,7 @@ module lre_tb;
       "singular":     run_singular();
       "framing":      run_framing();
       "regs":         run_regs();
-      "bist":         run_bist(1'b0);
-      "bist_fault":   run_bist(1'b1);
+      "bist_fault":   run_bist_fault();
       "bist_busy":    run_bist_busy();
       "reset_core":   run_reset_core();
       "reset_reg":    run_reset_reg();
