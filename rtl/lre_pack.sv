@@ -183,7 +183,8 @@ module lre_pack (
 
   assign res_valid = count != 2'd0;
   assign res_data  = entry[pop_ptr][63:0];
-  assign res_last  = entry[pop_ptr][64];
+  // The entries have no reset, so res_last is qualified to stay known
+  assign res_last  = res_valid & entry[pop_ptr][64];
   assign empty     = (set_count == 5'd0) & (count == 2'd0) & ~wn_out_valid;
 
 endmodule
