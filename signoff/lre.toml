@@ -53,3 +53,44 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and the 16 chains stitched after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func", "bist"]
+reason = "asynchronous reset pins, released through the two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives both resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rst_core.*", "u_rst_reg.*"]
+reason = "each domain's synchronized reset is seen by the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.pend_q", "u_regs.core_ack"]
+reason = "request and acknowledge of the four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.req_we", "u_regs.req_sel*", "u_regs.req_bit0", "u_regs.core_rdata*"]
+reason = "held data of the register handshake, loaded on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist_start"]
+reason = "asynchronous BIST start pin"
+
+[[crossing]]
+scheme = "static"
+from   = ["bist_en", "test_mode"]
+reason = "mode pins that change only while the block is idle or in reset"
