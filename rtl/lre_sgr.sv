@@ -98,9 +98,9 @@ module lre_sgr
     endcase
   endfunction
 
-  // xtab(z) for z in 0 .. 255, evaluated at elaboration
-  function automatic logic [256*9-1:0] xtab_table();
-    logic [256*9-1:0] table_bits;
+  // 256 - xtab(z) for z in 0 .. 255, evaluated at elaboration
+  function automatic logic [256*8-1:0] xtab_table();
+    logic [256*8-1:0] table_bits;
     logic [8:0]       value;
     for (int z = 0; z < 256; z++) begin
       if (z == 0) begin
@@ -110,12 +110,30 @@ module lre_sgr
       end else begin
         value = 9'((513 * z + 1) / (2 * z + 2));
       end
-      table_bits[z*9 +: 9] = value;
+      table_bits[z*8 +: 8] = 8'(9'd256 - value);
     end
     return table_bits;
   endfunction
 
-  localparam logic [256*9-1:0] XTAB = xtab_table();
+  localparam logic [256*8-1:0] XTAB_COMP = xtab_table();
+
+  // Rows first .. last of the square of an unsigned value. Row i is
+  // value[i] * {value >> (i + 1), 2'b01} << 2i, so each cross product is formed once.
+  function automatic logic [31:0] square_rows(input logic [15:0] value, input int first,
+                                              input int last);
+    logic [31:0] total;
+    total = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (i >= first && i <= last) begin
+        total = total + ({32{value[i]}} & ((((32'(value) >> (i + 1)) << 2) | 32'd1) << (2 * i)));
+      end
+    end
+    return total;
+  endfunction
+
+  function automatic logic [19:0] square10(input logic [9:0] value);
+    return 20'(square_rows(16'(value), 0, 9));
+  endfunction
 
   // ==========================================================================
   // Pipe clock
@@ -186,12 +204,20 @@ module lre_sgr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start && idle) begin
-      pend_desc <= desc;
-      rd_copy   <= copy;
-      rd_luma   <= (desc_plane(desc) == PLANE_Y);
-    end
+  // Wide registers below are loaded through clock gates instead of enables
+  logic job_clk;
+
+  lre_cg u_cg_job (
+    .clk         (clk),
+    .enable      ((start & idle) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
+    pend_desc <= desc;
+    rd_copy   <= copy;
+    rd_luma   <= (desc_plane(desc) == PLANE_Y);
   end
 
   // ==========================================================================
@@ -348,10 +374,23 @@ module lre_sgr
     logic push;
     assign push = b_rvalid & tag_mask[1][l];
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        lane_mem[l][lane_wp[l]] <= (l == 2 && tag_q[1]) ? rdata_s : rdata_x;
+    for (genvar w = 0; w < LANE_DEPTH; w++) begin : g_word
+      logic word_clk;
+
+      lre_cg u_cg_word (
+        .clk         (clk),
+        .enable      ((push & (lane_wp[l] == 2'(w))) | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (word_clk)
+      );
+
+      logic [59:0] word;
+
+      always_ff @(posedge word_clk) begin
+        word <= (l == 2 && tag_q[1]) ? rdata_s : rdata_x;
       end
+
+      assign lane_mem[l][w] = word;
     end
 
     always_ff @(posedge clk) begin
@@ -524,11 +563,18 @@ module lre_sgr
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (m_take) begin
-      m_desc <= pend_desc;
-      m_luma <= (desc_plane(pend_desc) == PLANE_Y);
-    end
+  logic take_clk;
+
+  lre_cg u_cg_take (
+    .clk         (clk),
+    .enable      ((advance & m_take) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    m_desc <= pend_desc;
+    m_luma <= (desc_plane(pend_desc) == PLANE_Y);
   end
 
   // Macro address of column j + 2 in rows, of column j in the fill
@@ -621,53 +667,37 @@ module lre_sgr
     s1_qe   <= lane_sample(lane_mem[1][m_edge_next ? next[1] : head[1]], m_edge_ci);
   end
 
-  // Column state: radius-2 sums {sq[24:0], sum[14:0]}, radius-1 sums
-  // {sq[23:0], sum[13:0]}, X of rows y-1 and y-2 (d1, d2) and row y+2 (e)
-  logic [39:0] edge_cs2 [4];
-  logic [37:0] edge_cs1 [4];
-  logic [9:0]  edge_d1  [4];
-  logic [9:0]  edge_d2  [4];
-  logic [9:0]  edge_e   [4];
+  // Column state, in the macros for columns 2 .. N+3 and in flops for the
+  // edge columns: radius-1 sums {sq[23:0], sum[13:0]} over rows y-1 .. y+1,
+  // and {X**2, X} of rows y+2 (e) and y-1 (d). The radius-2 sums are
+  // formed as the old radius-1 sums plus rows y+1 and y+2.
+  logic [37:0] edge_r1 [4];
+  logic [29:0] edge_e  [4];
+  logic [29:0] edge_d  [4];
 
-  logic [39:0] s1_old2;
-  logic [37:0] s1_old1;
-  logic [9:0]  s1_d1;
-  logic [9:0]  s1_d2;
-  logic [9:0]  s1_e;
-  logic [9:0]  s1_a;
-  logic [9:0]  s1_b;
-  logic [9:0]  s1_c;
-  logic [9:0]  s1_d;
+  logic [37:0] s1_r1;
+  logic [29:0] s1_e;
+  logic [29:0] s1_d;
 
-  assign s1_old2 = mem_rdata[0][39:0];
-  assign s1_d1   = mem_rdata[0][49:40];
-  assign s1_d2   = mem_rdata[0][59:50];
-  assign s1_old1 = mem_rdata[1][37:0];
-  assign s1_e    = mem_rdata[1][47:38];
+  assign s1_r1 = mem_rdata[1][37:0];
+  assign s1_e  = {mem_rdata[0][19:0], mem_rdata[1][47:38]};
+  assign s1_d  = {mem_rdata[0][39:20], mem_rdata[1][57:48]};
 
-  // Rows: sums += a - b (radius 2), += c - d (radius 1); fill: a..d are rows 0, -2, -3, -1
-  assign s1_a = s1_fill ? s1_l3 : s1_l0;
-  assign s1_b = s1_fill ? s1_l1 : s1_d2;
-  assign s1_c = s1_fill ? s1_l0 : s1_e;
-  assign s1_d = s1_fill ? s1_l2 : s1_d1;
+  // Squares: lanes 0 and 1 of the main column and of the edge column; the
+  // fill squares rows -3 .. 0 of one column
+  logic [19:0] sq_0;
+  logic [19:0] sq_1;
+  logic [19:0] sq_2;
+  logic [19:0] sq_3;
+  logic [9:0]  sq_in2;
+  logic [9:0]  sq_in3;
 
-  logic [19:0] sq_a;
-  logic [19:0] sq_b;
-  logic [19:0] sq_c;
-  logic [19:0] sq_d;
-  logic [19:0] sq_ea;
-  logic [19:0] sq_eb;
-  logic [19:0] sq_ec;
-  logic [19:0] sq_ed;
-
-  assign sq_a  = s1_a * s1_a;
-  assign sq_b  = s1_b * s1_b;
-  assign sq_c  = s1_c * s1_c;
-  assign sq_d  = s1_d * s1_d;
-  assign sq_ea = s1_pe * s1_pe;
-  assign sq_eb = edge_d2[s1_eidx] * edge_d2[s1_eidx];
-  assign sq_ec = edge_e[s1_eidx] * edge_e[s1_eidx];
-  assign sq_ed = edge_d1[s1_eidx] * edge_d1[s1_eidx];
+  assign sq_in2 = s1_fill ? s1_l2 : s1_pe;
+  assign sq_in3 = s1_fill ? s1_l3 : s1_qe;
+  assign sq_0   = square10(s1_l0);
+  assign sq_1   = square10(s1_l1);
+  assign sq_2   = square10(sq_in2);
+  assign sq_3   = square10(sq_in3);
 
   logic        s2_fill;
   logic        s2_edge;
@@ -678,28 +708,16 @@ module lre_sgr
   logic        s2_ev;
   logic        s2_pf;
   logic [2:0]  s2_case;
-  logic [39:0] s2_base2;
-  logic [37:0] s2_base1;
-  logic [9:0]  s2_a;
-  logic [9:0]  s2_b;
-  logic [9:0]  s2_c;
-  logic [9:0]  s2_d;
-  logic [19:0] s2_sqa;
-  logic [19:0] s2_sqb;
-  logic [19:0] s2_sqc;
-  logic [19:0] s2_sqd;
-  logic [29:0] s2_delay;
-  logic [39:0] s2_ebase2;
-  logic [37:0] s2_ebase1;
-  logic [9:0]  s2_ea;
-  logic [9:0]  s2_eb;
-  logic [9:0]  s2_ec;
-  logic [9:0]  s2_ed;
-  logic [19:0] s2_esqa;
-  logic [19:0] s2_esqb;
-  logic [19:0] s2_esqc;
-  logic [19:0] s2_esqd;
-  logic [29:0] s2_edelay;
+  logic [37:0] s2_base;
+  logic [29:0] s2_c;
+  logic [29:0] s2_d;
+  logic [29:0] s2_ne;
+  logic [29:0] s2_nd;
+  logic [37:0] s2_ebase;
+  logic [29:0] s2_ec;
+  logic [29:0] s2_ed;
+  logic [29:0] s2_ene;
+  logic [29:0] s2_end;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -719,32 +737,22 @@ module lre_sgr
     end
   end
 
+  // Rows: c and d are rows y+1 and y-2 from the state; fill: base, c and d
+  // are rows -1, -2 and -3, and the new e and d are rows 0 and -3
   always_ff @(posedge gclk) begin
-    s2_eidx   <= s1_eidx;
-    s2_col    <= s1_col;
-    s2_case   <= s1_case;
-    s2_base2  <= s1_fill ? {5'd0, sq_c, 5'd0, s1_c} : s1_old2;
-    s2_base1  <= s1_fill ? {4'd0, sq_b, 4'd0, s1_b} : s1_old1;
-    s2_a      <= s1_a;
-    s2_b      <= s1_b;
-    s2_c      <= s1_c;
-    s2_d      <= s1_d;
-    s2_sqa    <= sq_a;
-    s2_sqb    <= sq_b;
-    s2_sqc    <= sq_c;
-    s2_sqd    <= sq_d;
-    s2_delay  <= s1_fill ? {s1_l3, 10'd0, s1_l0} : {s1_l0, s1_d1, s1_l1};
-    s2_ebase2 <= edge_cs2[s1_eidx];
-    s2_ebase1 <= edge_cs1[s1_eidx];
-    s2_ea     <= s1_pe;
-    s2_eb     <= edge_d2[s1_eidx];
-    s2_ec     <= edge_e[s1_eidx];
-    s2_ed     <= edge_d1[s1_eidx];
-    s2_esqa   <= sq_ea;
-    s2_esqb   <= sq_eb;
-    s2_esqc   <= sq_ec;
-    s2_esqd   <= sq_ed;
-    s2_edelay <= {s1_pe, edge_d1[s1_eidx], s1_qe};
+    s2_eidx  <= s1_eidx;
+    s2_col   <= s1_col;
+    s2_case  <= s1_case;
+    s2_base  <= s1_fill ? {4'd0, sq_2, 4'd0, s1_l2} : s1_r1;
+    s2_c     <= s1_fill ? {sq_1, s1_l1} : s1_e;
+    s2_d     <= s1_fill ? {sq_0, s1_l0} : s1_d;
+    s2_ne    <= s1_fill ? {sq_3, s1_l3} : {sq_0, s1_l0};
+    s2_nd    <= s1_fill ? {sq_0, s1_l0} : {sq_1, s1_l1};
+    s2_ebase <= edge_r1[s1_eidx];
+    s2_ec    <= edge_e[s1_eidx];
+    s2_ed    <= edge_d[s1_eidx];
+    s2_ene   <= {sq_2, s1_pe};
+    s2_end   <= {sq_3, s1_qe};
   end
 
   // New column sums
@@ -757,24 +765,23 @@ module lre_sgr
   logic [13:0] edge_sum1;
   logic [23:0] edge_sq1;
 
+  assign new_sum2 = 15'(s2_base[13:0]) + 15'(s2_c[9:0]) + 15'(s2_ne[9:0]);
+  assign new_sq2  = 25'(s2_base[37:14]) + 25'(s2_c[29:10]) + 25'(s2_ne[29:10]);
+
   always_comb begin
     if (s2_fill) begin
-      new_sum2 = s2_base2[14:0] + 15'(s2_a) + 15'(s2_b) + 15'(s2_d);
-      new_sq2  = s2_base2[39:15] + 25'(s2_sqa) + 25'(s2_sqb) + 25'(s2_sqd);
-      new_sum1 = s2_base1[13:0] + 14'(s2_c) + 14'(s2_d);
-      new_sq1  = s2_base1[37:14] + 24'(s2_sqc) + 24'(s2_sqd);
+      new_sum1 = s2_base[13:0] + 14'(s2_c[9:0]) + 14'(s2_d[9:0]);
+      new_sq1  = s2_base[37:14] + 24'(s2_c[29:10]) + 24'(s2_d[29:10]);
     end else begin
-      new_sum2 = s2_base2[14:0] + 15'(s2_a) - 15'(s2_b);
-      new_sq2  = s2_base2[39:15] + 25'(s2_sqa) - 25'(s2_sqb);
-      new_sum1 = s2_base1[13:0] + 14'(s2_c) - 14'(s2_d);
-      new_sq1  = s2_base1[37:14] + 24'(s2_sqc) - 24'(s2_sqd);
+      new_sum1 = s2_base[13:0] + 14'(s2_c[9:0]) - 14'(s2_d[9:0]);
+      new_sq1  = s2_base[37:14] + 24'(s2_c[29:10]) - 24'(s2_d[29:10]);
     end
   end
 
-  assign edge_sum2 = s2_ebase2[14:0] + 15'(s2_ea) - 15'(s2_eb);
-  assign edge_sq2  = s2_ebase2[39:15] + 25'(s2_esqa) - 25'(s2_esqb);
-  assign edge_sum1 = s2_ebase1[13:0] + 14'(s2_ec) - 14'(s2_ed);
-  assign edge_sq1  = s2_ebase1[37:14] + 24'(s2_esqc) - 24'(s2_esqd);
+  assign edge_sum2 = 15'(s2_ebase[13:0]) + 15'(s2_ec[9:0]) + 15'(s2_ene[9:0]);
+  assign edge_sq2  = 25'(s2_ebase[37:14]) + 25'(s2_ec[29:10]) + 25'(s2_ene[29:10]);
+  assign edge_sum1 = s2_ebase[13:0] + 14'(s2_ec[9:0]) - 14'(s2_ed[9:0]);
+  assign edge_sq1  = s2_ebase[37:14] + 24'(s2_ec[29:10]) - 24'(s2_ed[29:10]);
 
   logic        s3_edge;
   logic [1:0]  s3_eidx;
@@ -786,10 +793,12 @@ module lre_sgr
   logic [2:0]  s3_case;
   logic [39:0] s3_cs2;
   logic [37:0] s3_cs1;
-  logic [29:0] s3_delay;
+  logic [29:0] s3_ne;
+  logic [29:0] s3_nd;
   logic [39:0] s3_ecs2;
   logic [37:0] s3_ecs1;
-  logic [29:0] s3_edelay;
+  logic [29:0] s3_ene;
+  logic [29:0] s3_end;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -808,41 +817,58 @@ module lre_sgr
   end
 
   always_ff @(posedge gclk) begin
-    s3_eidx   <= s2_eidx;
-    s3_col    <= s2_col;
-    s3_case   <= s2_case;
-    s3_cs2    <= {new_sq2, new_sum2};
-    s3_cs1    <= {new_sq1, new_sum1};
-    s3_delay  <= s2_delay;
-    s3_ecs2   <= {edge_sq2, edge_sum2};
-    s3_ecs1   <= {edge_sq1, edge_sum1};
-    s3_edelay <= s2_edelay;
+    s3_eidx <= s2_eidx;
+    s3_col  <= s2_col;
+    s3_case <= s2_case;
+    s3_cs2  <= {new_sq2, new_sum2};
+    s3_cs1  <= {new_sq1, new_sum1};
+    s3_ne   <= s2_ne;
+    s3_nd   <= s2_nd;
+    s3_ecs2 <= {edge_sq2, edge_sum2};
+    s3_ecs1 <= {edge_sq1, edge_sum1};
+    s3_ene  <= s2_ene;
+    s3_end  <= s2_end;
   end
 
-  // Write back: delay fields are {e, d2, d1}
+  // Write back: macro 1 holds {d, e, radius-1 sums}, macro 0 their squares
   assign mem_wen[0]   = advance & s3_wmacro;
   assign mem_wen[1]   = mem_wen[0];
   assign mem_waddr[0] = s3_col;
   assign mem_waddr[1] = s3_col;
-  assign mem_wdata[0] = {4'd0, s3_delay[19:10], s3_delay[9:0], s3_cs2};
-  assign mem_wdata[1] = {16'd0, s3_delay[29:20], s3_cs1};
+  assign mem_wdata[0] = {24'd0, s3_nd[29:10], s3_ne[29:10]};
+  assign mem_wdata[1] = {6'd0, s3_nd[9:0], s3_ne[9:0], s3_cs1};
+
+  for (genvar i = 0; i < 4; i++) begin : g_edge
+    logic        edge_clk;
+    logic [37:0] r1;
+    logic [29:0] e;
+    logic [29:0] d;
+
+    lre_cg u_cg_edge (
+      .clk         (clk),
+      .enable      ((advance & (s3_edge | s3_wedge) & (s3_eidx == 2'(i))) | ~rst_n),
+      .test_enable (scan_en),
+      .gclk        (edge_clk)
+    );
+
+    always_ff @(posedge edge_clk) begin
+      r1 <= s3_edge ? s3_ecs1 : s3_cs1;
+      e  <= s3_edge ? s3_ene : s3_ne;
+      d  <= s3_edge ? s3_end : s3_nd;
+    end
+
+    assign edge_r1[i] = r1;
+    assign edge_e[i]  = e;
+    assign edge_d[i]  = d;
+  end
+
+  // Radius-2 sums of the edge columns, one to three positions back
+  logic [39:0] edge_win [1:3];
 
   always_ff @(posedge gclk) begin
-    for (int i = 0; i < 4; i++) begin
-      if (s3_edge && s3_eidx == 2'(i)) begin
-        edge_cs2[i] <= s3_ecs2;
-        edge_cs1[i] <= s3_ecs1;
-        edge_d1[i]  <= s3_edelay[9:0];
-        edge_d2[i]  <= s3_edelay[19:10];
-        edge_e[i]   <= s3_edelay[29:20];
-      end else if (s3_wedge && s3_eidx == 2'(i)) begin
-        edge_cs2[i] <= s3_cs2;
-        edge_cs1[i] <= s3_cs1;
-        edge_d1[i]  <= s3_delay[9:0];
-        edge_d2[i]  <= s3_delay[19:10];
-        edge_e[i]   <= s3_delay[29:20];
-      end
-    end
+    edge_win[1] <= s3_ecs2;
+    edge_win[2] <= edge_win[1];
+    edge_win[3] <= edge_win[2];
   end
 
   // ==========================================================================
@@ -878,20 +904,20 @@ module lre_sgr
     term1[3] = win1[3];
     case (s3_case)
       3'd1: begin
-        term2[0] = edge_cs2[2];
+        term2[0] = edge_win[2];
       end
       3'd2: begin
-        term2[0] = edge_cs2[3];
-        term2[1] = edge_cs2[2];
-        term1[1] = edge_cs1[2];
+        term2[0] = edge_win[2];
+        term2[1] = edge_win[3];
+        term1[1] = edge_r1[2];
       end
       3'd3: begin
-        term2[3] = edge_cs2[1];
-        term2[4] = edge_cs2[0];
-        term1[3] = edge_cs1[1];
+        term2[3] = edge_win[1];
+        term2[4] = edge_win[2];
+        term1[3] = edge_r1[1];
       end
       3'd4: begin
-        term2[4] = edge_cs2[1];
+        term2[4] = edge_win[2];
       end
       default: begin
       end
@@ -962,12 +988,19 @@ module lre_sgr
   logic              tail_luma;
   logic [DESC_W-1:0] tail_desc;
 
-  always_ff @(posedge gclk) begin
-    if (s3_pf) begin
-      tail_set  <= m_set;
-      tail_luma <= m_luma;
-      tail_desc <= m_desc;
-    end
+  logic tail_clk;
+
+  lre_cg u_cg_tail (
+    .clk         (clk),
+    .enable      ((advance & s3_pf) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_set  <= m_set;
+    tail_luma <= m_luma;
+    tail_desc <= m_desc;
   end
 
   // Stage 5: a * cnt and b * b
@@ -992,24 +1025,41 @@ module lre_sgr
 
   always_ff @(posedge gclk) begin
     s6_acnt2 <= (26'(box_a2) << 4) + (26'(box_a2) << 3) + 26'(box_a2);
-    s6_bb2   <= 26'(box_b2) * 26'(box_b2);
+    s6_bb2   <= 26'(square_rows(16'(box_b2), 0, 12));
     s6_acnt1 <= (24'(box_a1) << 3) + 24'(box_a1);
-    s6_bb1   <= 24'(box_b1) * 24'(box_b1);
+    s6_bb1   <= 24'(square_rows(16'(box_b1), 0, 11));
     s6_sum2  <= s5_sum2;
     s6_sum1  <= s5_sum1;
   end
 
-  // Stage 6: p
+  // Stage 6: p, below 2**24 for radius 2 and 2**21 for radius 1
+  // Bits 25:24 of a non-negative diff2 are zero.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [26:0] diff2;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [24:0] diff1;
+
+  assign diff2 = {1'b0, s6_acnt2} - {1'b0, s6_bb2};
+  assign diff1 = {1'b0, s6_acnt1} - {1'b0, s6_bb1};
+
   logic        s7_ev;
   logic        s7_pf;
-  logic [25:0] s7_p2;
-  logic [23:0] s7_p1;
+  logic [23:0] s7_p2;
+  logic [18:0] s7_p1;
   logic [14:0] s7_sum2;
   logic [13:0] s7_sum1;
 
+  // Radius 1 clamps p at 2**19 - 1, which still saturates z for every
+  // strength of table 6.1 (s1 >= 863).
   always_ff @(posedge gclk) begin
-    s7_p2   <= (s6_acnt2 > s6_bb2) ? s6_acnt2 - s6_bb2 : 26'd0;
-    s7_p1   <= (s6_acnt1 > s6_bb1) ? s6_acnt1 - s6_bb1 : 24'd0;
+    s7_p2   <= diff2[26] ? 24'd0 : diff2[23:0];
+    if (diff1[24]) begin
+      s7_p1 <= 19'd0;
+    end else if (diff1[23:19] != 5'd0) begin
+      s7_p1 <= '1;
+    end else begin
+      s7_p1 <= diff1[18:0];
+    end
     s7_sum2 <= s6_sum2;
     s7_sum1 <= s6_sum1;
   end
@@ -1023,28 +1073,28 @@ module lre_sgr
 
   logic        s8_ev;
   logic        s8_pf;
-  logic [32:0] s8_pl2;
-  logic [27:0] s8_ph2;
-  logic [30:0] s8_pl1;
-  logic [29:0] s8_ph1;
+  logic [30:0] s8_pl2;
+  logic [25:0] s8_ph2;
+  logic [25:0] s8_pl1;
+  logic [24:0] s8_ph1;
   logic [14:0] s8_sum2;
   logic [13:0] s8_sum1;
 
   always_ff @(posedge gclk) begin
-    s8_pl2  <= 33'(s7_p2) * 33'(str0[5:0]) + 33'h80000;
-    s8_ph2  <= 28'(s7_p2) * 28'(str0[7:6]);
-    s8_pl1  <= 31'(s7_p1) * 31'(str1[5:0]) + 31'h80000;
-    s8_ph1  <= 30'(s7_p1) * 30'(str1[11:6]);
+    s8_pl2  <= 31'(s7_p2) * 31'(str0[5:0]) + 31'h80000;
+    s8_ph2  <= 26'(s7_p2) * 26'(str0[7:6]);
+    s8_pl1  <= 26'(s7_p1) * 26'(str1[5:0]) + 26'h80000;
+    s8_ph1  <= 25'(s7_p1) * 25'(str1[11:6]);
     s8_sum2 <= s7_sum2;
     s8_sum1 <= s7_sum1;
   end
 
   // Stage 8: z, saturated at 255
-  logic [15:0] ps2;
-  logic [15:0] ps1;
+  logic [12:0] ps2;
+  logic [11:0] ps1;
 
-  assign ps2 = 16'((36'(s8_pl2) + (36'(s8_ph2) << 6)) >> 20);
-  assign ps1 = 16'((36'(s8_pl1) + (36'(s8_ph1) << 6)) >> 20);
+  assign ps2 = 13'((33'(s8_pl2) + (33'(s8_ph2) << 6)) >> 20);
+  assign ps1 = 12'((32'(s8_pl1) + (32'(s8_ph1) << 6)) >> 20);
 
   logic        s9_ev;
   logic        s9_pf;
@@ -1054,30 +1104,30 @@ module lre_sgr
   logic [13:0] s9_sum1;
 
   always_ff @(posedge gclk) begin
-    s9_z2   <= (ps2[15:8] != 8'd0) ? 8'd255 : ps2[7:0];
-    s9_z1   <= (ps1[15:8] != 8'd0) ? 8'd255 : ps1[7:0];
+    s9_z2   <= (ps2[12:8] != 5'd0) ? 8'd255 : ps2[7:0];
+    s9_z1   <= (ps1[11:8] != 4'd0) ? 8'd255 : ps1[7:0];
     s9_sum2 <= s8_sum2;
     s9_sum1 <= s8_sum1;
   end
 
-  // Stage 9: A
+  // Stage 9: A, kept as 256 - A from here on
   logic        s10_ev;
   logic        s10_pf;
-  logic [8:0]  s10_a2;
-  logic [8:0]  s10_a1;
+  logic [7:0]  s10_a2;
+  logic [7:0]  s10_a1;
   logic [14:0] s10_sum2;
   logic [13:0] s10_sum1;
 
   always_ff @(posedge gclk) begin
-    s10_a2   <= XTAB[9*s9_z2 +: 9];
-    s10_a1   <= XTAB[9*s9_z1 +: 9];
+    s10_a2   <= XTAB_COMP[8*s9_z2 +: 8];
+    s10_a1   <= XTAB_COMP[8*s9_z1 +: 8];
     s10_sum2 <= s9_sum2;
     s10_sum1 <= s9_sum1;
   end
 
   // Stage 10: (256 - A) * sum
-  logic [8:0]  s11_a2;
-  logic [8:0]  s11_a1;
+  logic [7:0]  s11_a2;
+  logic [7:0]  s11_a1;
   logic [22:0] s11_m2;
   logic [21:0] s11_m1;
   logic        s11_ev;
@@ -1086,27 +1136,25 @@ module lre_sgr
   always_ff @(posedge gclk) begin
     s11_a2 <= s10_a2;
     s11_a1 <= s10_a1;
-    s11_m2 <= 23'(9'd256 - s10_a2) * 23'(s10_sum2);
-    s11_m1 <= 22'(9'd256 - s10_a1) * 22'(s10_sum1);
+    s11_m2 <= 23'(s10_a2) * 23'(s10_sum2);
+    s11_m1 <= 22'(s10_a1) * 22'(s10_sum1);
   end
 
-  // Stage 11: times 164 (radius 2) or 455 (radius 1), in two partial sums
-  logic [8:0]  s12_a2;
-  logic [8:0]  s12_a1;
-  logic [31:0] s12_t2a;
-  logic [31:0] s12_t2b;
-  logic [31:0] s12_t1a;
-  logic [31:0] s12_t1b;
+  // Stage 11: times 164 (radius 2) or 455 (radius 1), rounded
+  logic [7:0]  s12_a2;
+  logic [7:0]  s12_a1;
+  logic [17:0] s12_b2;
+  logic [17:0] s12_b1;
   logic        s12_ev;
   logic        s12_pf;
 
   always_ff @(posedge gclk) begin
     s12_a2  <= s11_a2;
     s12_a1  <= s11_a1;
-    s12_t2a <= (32'(s11_m2) << 7) + (32'(s11_m2) << 5);
-    s12_t2b <= (32'(s11_m2) << 2) + 32'd2048;
-    s12_t1a <= (32'(s11_m1) << 9) - (32'(s11_m1) << 6);
-    s12_t1b <= (32'(s11_m1) << 3) - 32'(s11_m1) + 32'd2048;
+    s12_b2  <= 18'(((30'(s11_m2) << 7) + (30'(s11_m2) << 5) + (30'(s11_m2) << 2)
+                    + 30'd2048) >> 12);
+    s12_b1  <= 18'(((30'(s11_m1) << 9) - (30'(s11_m1) << 6) + (30'(s11_m1) << 3)
+                    - 30'(s11_m1) + 30'd2048) >> 12);
   end
 
   // Valid flags of stages 6 to 12
@@ -1166,7 +1214,7 @@ module lre_sgr
     end
   end
 
-  // Row words: {A(y-1) - 1, B(y-1), A(y) - 1, B(y)}
+  // Row words: {256 - A(y-1), B(y-1), 256 - A(y), B(y)}
   assign mem_ren[2]   = advance & s12_ev;
   assign mem_ren[3]   = mem_ren[2];
   assign mem_raddr[2] = cur_x;
@@ -1177,8 +1225,8 @@ module lre_sgr
   logic        s13_ff;
   logic        s13_fl;
   logic [6:0]  s13_x;
-  logic [8:0]  s13_a2;
-  logic [8:0]  s13_a1;
+  logic [7:0]  s13_a2;
+  logic [7:0]  s13_a1;
   logic [17:0] s13_b2;
   logic [17:0] s13_b1;
 
@@ -1200,15 +1248,15 @@ module lre_sgr
     s13_x  <= cur_x;
     s13_a2 <= s12_a2;
     s13_a1 <= s12_a1;
-    s13_b2 <= 18'((s12_t2a + s12_t2b) >> 12);
-    s13_b1 <= 18'((s12_t1a + s12_t1b) >> 12);
+    s13_b2 <= s12_b2;
+    s13_b1 <= s12_b1;
   end
 
   logic        s14_fv;
   logic        s14_ff;
   logic        s14_fl;
-  logic [9:0]  s14_v1a [2];
-  logic [8:0]  s14_vca [2];
+  logic [8:0]  s14_v1a [2];
+  logic [7:0]  s14_vca [2];
   logic [18:0] s14_v1b [2];
   logic [17:0] s14_vcb [2];
   logic        s14_wen;
@@ -1231,7 +1279,7 @@ module lre_sgr
 
   for (genvar r = 0; r < 2; r++) begin : g_rows
     logic [51:0] row_word;
-    logic [8:0]  a_now;
+    logic [7:0]  a_now;
     logic [17:0] b_now;
 
     assign row_word = mem_rdata[2 + r][51:0];
@@ -1239,11 +1287,11 @@ module lre_sgr
     assign b_now    = (r == 0) ? s13_b2 : s13_b1;
 
     always_ff @(posedge gclk) begin
-      s14_v1a[r]   <= 10'(row_word[51:44]) + 10'd1 + 10'(a_now);
-      s14_vca[r]   <= 9'(row_word[25:18]) + 9'd1;
+      s14_v1a[r]   <= 9'(row_word[51:44]) + 9'(a_now);
+      s14_vca[r]   <= row_word[25:18];
       s14_v1b[r]   <= 19'(row_word[43:26]) + 19'(b_now);
       s14_vcb[r]   <= row_word[17:0];
-      s14_wdata[r] <= {row_word[25:0], 8'(a_now - 9'd1), b_now};
+      s14_wdata[r] <= {row_word[25:0], a_now, b_now};
     end
   end
 
@@ -1317,7 +1365,7 @@ module lre_sgr
   logic        s16_fv;
   logic        s16_ff;
   logic        s16_fl;
-  logic [13:0] s16_aw [2];
+  logic [12:0] s16_aw [2];
   logic [23:0] s16_bw [2];
 
   always_ff @(posedge gclk) begin
@@ -1334,7 +1382,7 @@ module lre_sgr
 
   for (genvar r = 0; r < 2; r++) begin : g_sum
     always_ff @(posedge gclk) begin
-      s16_aw[r] <= 14'(prev2_ea[r]) + 14'(prev_ma[r]) + 14'(s15_ea[r]);
+      s16_aw[r] <= 13'(prev2_ea[r]) + 13'(prev_ma[r]) + 13'(s15_ea[r]);
       s16_bw[r] <= 24'(prev2_eb[r]) + 24'(prev_mb[r]) + 24'(s15_eb[r]);
     end
   end
@@ -1342,18 +1390,19 @@ module lre_sgr
   logic        s17_fv;
   logic        s17_ff;
   logic        s17_fl;
-  logic [23:0] s17_pr [2];
+  logic [22:0] s17_pr [2];
   logic [23:0] s17_bw [2];
   logic        s18_fv;
   logic        s18_ff;
   logic        s18_fl;
-  logic [15:0] s18_flt [2];
+  logic [15:0] s18_f [2];
 
+  // The weights sum to 32, so aw * X = 8192 * X - pr and f = (bw + 256 - pr) >> 9
   for (genvar r = 0; r < 2; r++) begin : g_filter
     always_ff @(posedge gclk) begin
-      s17_pr[r]  <= 24'(s16_aw[r]) * 24'(dline[17][9:0]);
+      s17_pr[r]  <= 23'(s16_aw[r]) * 23'(dline[17][9:0]);
       s17_bw[r]  <= s16_bw[r];
-      s18_flt[r] <= 16'((25'(s17_pr[r]) + 25'(s17_bw[r]) + 25'd256) >> 9);
+      s18_f[r]   <= 16'(($signed(25'(s17_bw[r]) + 25'd256 - 25'(s17_pr[r]))) >>> 9);
     end
   end
 
@@ -1369,13 +1418,10 @@ module lre_sgr
   logic signed [15:0] s19_f0;
   logic signed [15:0] s19_f1;
   logic signed [10:0] s19_dd;
-  logic signed [15:0] x16;
-
-  assign x16 = signed'({2'b00, dline[19][9:0], 4'd0});
 
   always_ff @(posedge gclk) begin
-    s19_f0 <= r0_on ? signed'(s18_flt[0]) - x16 : 16'sd0;
-    s19_f1 <= r1_on ? signed'(s18_flt[1]) - x16 : 16'sd0;
+    s19_f0 <= r0_on ? signed'(s18_f[0]) : 16'sd0;
+    s19_f1 <= r1_on ? signed'(s18_f[1]) : 16'sd0;
     s19_dd <= signed'({1'b0, dline[19][19:10]}) - signed'({1'b0, dline[19][9:0]});
   end
 
@@ -1404,67 +1450,155 @@ module lre_sgr
   end
 
   // ==========================================================================
-  // Stages 19 to 22: projection sums
+  // Stages 19 to 21: projection sums
   // ==========================================================================
 
-  // Products of 16-bit operands are split on the low byte of the second one
-  logic signed [24:0] s20_lo [3];
-  logic signed [23:0] s20_hi [3];
-  logic signed [26:0] s20_fd [2];
-  logic signed [21:0] s20_dd;
-  logic               s20_fv;
-  logic               s20_ff;
-  logic               s20_fl;
+  // Every product is formed from the magnitudes and reduced to a carry-save
+  // pair, whose sum the accumulator adds with the sign of the product. The
+  // magnitude of v is ~v + 1 for a negative v, so |a| * |b| gains the rows
+  // nb * ~a, na * ~b and na * nb, and |v|**2 the row nv * (2 * ~v + 1).
+  localparam int ROWS = 18;
 
-  always_ff @(posedge gclk) begin
-    s20_lo[0] <= s19_f0 * signed'({1'b0, s19_f0[7:0]});
-    s20_hi[0] <= s19_f0 * signed'(s19_f0[15:8]);
-    s20_lo[1] <= s19_f0 * signed'({1'b0, s19_f1[7:0]});
-    s20_hi[1] <= s19_f0 * signed'(s19_f1[15:8]);
-    s20_lo[2] <= s19_f1 * signed'({1'b0, s19_f1[7:0]});
-    s20_hi[2] <= s19_f1 * signed'(s19_f1[15:8]);
-    s20_fd[0] <= s19_f0 * s19_dd;
-    s20_fd[1] <= s19_f1 * s19_dd;
-    s20_dd    <= s19_dd * s19_dd;
-  end
-
-  logic signed [47:0] s21_prod [6];
-  logic               s21_fv;
-  logic               s21_ff;
-  logic               s21_fl;
-
-  always_ff @(posedge gclk) begin
-    for (int k = 0; k < 3; k++) begin
-      s21_prod[k] <= 48'(s20_lo[k]) + (48'(s20_hi[k]) <<< 8);
+  function automatic logic [63:0] carry_save(input logic [31:0] rows [ROWS]);
+    logic [31:0] level_in  [ROWS];
+    logic [31:0] level_out [ROWS];
+    int          count;
+    int          next_count;
+    level_in = rows;
+    count    = ROWS;
+    for (int level = 0; level < 8; level++) begin
+      if (count > 2) begin
+        next_count = 0;
+        for (int g = 0; g < ROWS / 3; g++) begin
+          if (3 * g + 2 < count) begin
+            level_out[next_count]     = level_in[3*g] ^ level_in[3*g+1] ^ level_in[3*g+2];
+            level_out[next_count + 1] = ((level_in[3*g] & level_in[3*g+1])
+                                      | (level_in[3*g] & level_in[3*g+2])
+                                      | (level_in[3*g+1] & level_in[3*g+2])) << 1;
+            next_count = next_count + 2;
+          end
+        end
+        for (int k = 0; k < 2; k++) begin
+          if (3 * (count / 3) + k < count) begin
+            level_out[next_count] = level_in[3 * (count / 3) + k];
+            next_count = next_count + 1;
+          end
+        end
+        level_in = level_out;
+        count    = next_count;
+      end
     end
-    s21_prod[3] <= 48'(s20_fd[0]) <<< 4;
-    s21_prod[4] <= 48'(s20_fd[1]) <<< 4;
-    s21_prod[5] <= 48'(s20_dd) <<< 8;
+    return {level_in[1], level_in[0]};
+  endfunction
+
+  // Rows of |a| * |b|, where a_mag holds the bits of a inverted when a_neg is set
+  function automatic void product_rows(input logic [14:0] a_mag, input logic a_neg,
+                                       input logic [14:0] b_mag, input logic b_neg,
+                                       input int shift, output logic [31:0] rows [ROWS]);
+    for (int i = 0; i < 15; i++) begin
+      rows[i] = ({32{b_mag[i]}} & 32'(a_mag)) << (i + shift);
+    end
+    rows[15] = ({32{b_neg}} & 32'(a_mag)) << shift;
+    rows[16] = ({32{a_neg}} & 32'(b_mag)) << shift;
+    rows[17] = 32'(a_neg & b_neg) << shift;
+  endfunction
+
+  // Rows of |v|**2, cross products once as in square_rows
+  function automatic void square_rows_of(input logic [14:0] mag, input logic neg,
+                                         input int shift, output logic [31:0] rows [ROWS]);
+    for (int i = 0; i < 15; i++) begin
+      rows[i] = ({32{mag[i]}} & ((((32'(mag) >> (i + 1)) << 2) | 32'd1) << (2 * i))) << shift;
+    end
+    rows[15] = ({32{neg}} & 32'({mag, 1'b1})) << shift;
+    rows[16] = '0;
+    rows[17] = '0;
+  endfunction
+
+  logic [14:0] mag0;
+  logic [14:0] mag1;
+  logic [14:0] magd;
+  logic        neg0;
+  logic        neg1;
+  logic        negd;
+
+  assign neg0 = s19_f0[15];
+  assign neg1 = s19_f1[15];
+  assign negd = s19_dd[10];
+  assign mag0 = s19_f0[14:0] ^ {15{neg0}};
+  assign mag1 = s19_f1[14:0] ^ {15{neg1}};
+  assign magd = 15'(s19_dd[9:0] ^ {10{negd}});
+
+  // Sums 0 .. 5 are H00, H01, H11, C0, C1, Q; d carries its factor 16 here
+  logic [31:0] prod_rows [6][ROWS];
+
+  always_comb begin
+    square_rows_of(mag0, neg0, 0, prod_rows[0]);
+    product_rows(mag0, neg0, mag1, neg1, 0, prod_rows[1]);
+    square_rows_of(mag1, neg1, 0, prod_rows[2]);
+    product_rows(mag0, neg0, magd, negd, 4, prod_rows[3]);
+    product_rows(mag1, neg1, magd, negd, 4, prod_rows[4]);
+    square_rows_of(magd, negd, 8, prod_rows[5]);
   end
 
-  // Accumulators in two 24-bit halves, the upper one a cycle behind
-  logic [23:0] acc_lo   [6];
-  logic [23:0] acc_hi   [6];
-  logic        acc_cy   [6];
-  logic [23:0] s22_phi  [6];
-  logic        s22_fv;
-  logic        s22_ff;
+  logic [31:0] s20_sum   [6];
+  logic [31:0] s20_carry [6];
+  logic [5:0]  s20_neg;
+  logic        s20_fv;
+  logic        s20_ff;
+  logic        s20_fl;
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 6; k++) begin
+      {s20_carry[k], s20_sum[k]} <= carry_save(prod_rows[k]);
+    end
+    s20_neg <= {1'b0, neg1 ^ negd, neg0 ^ negd, 1'b0, neg0 ^ neg1, 1'b0};
+  end
+
+  // Accumulators: 32-bit lower part, upper part a cycle behind. A product
+  // stays below 2**31 in magnitude, so the upper part only takes the carries,
+  // less 2 for a subtracted product, whose two inverted terms add 2**33 - 2.
+  logic [31:0] acc_lo   [6];
+  logic [15:0] acc_hi   [6];
+  logic [1:0]  s21_cy   [6];
+  logic [5:0]  s21_neg;
+  logic        s21_fv;
+  logic        s21_ff;
+  logic        s21_fl;
   logic        s22_fl;
-  logic        s23_fl;
+  logic        acc_lo_clk;
+  logic        acc_hi_clk;
+
+  lre_cg u_cg_acc_lo (
+    .clk         (clk),
+    .enable      ((advance & s20_fv) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (acc_lo_clk)
+  );
+
+  lre_cg u_cg_acc_hi (
+    .clk         (clk),
+    .enable      ((advance & s21_fv) | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (acc_hi_clk)
+  );
+
+  always_ff @(posedge acc_lo_clk) begin
+    s21_neg <= s20_neg;
+  end
 
   for (genvar k = 0; k < 6; k++) begin : g_acc
-    logic [24:0] lo_sum;
-    assign lo_sum = {1'b0, s21_ff ? 24'd0 : acc_lo[k]} + {1'b0, s21_prod[k][23:0]};
+    logic [33:0] lo_sum;
 
-    always_ff @(posedge gclk) begin
-      if (s21_fv) begin
-        acc_lo[k]  <= lo_sum[23:0];
-        acc_cy[k]  <= lo_sum[24];
-        s22_phi[k] <= s21_prod[k][47:24];
-      end
-      if (s22_fv) begin
-        acc_hi[k] <= (s22_ff ? 24'd0 : acc_hi[k]) + s22_phi[k] + 24'(acc_cy[k]);
-      end
+    assign lo_sum = 34'(s20_ff ? 32'd0 : acc_lo[k]) + 34'(s20_sum[k] ^ {32{s20_neg[k]}})
+                  + 34'(s20_carry[k] ^ {32{s20_neg[k]}}) + 34'({s20_neg[k], 1'b0});
+
+    always_ff @(posedge acc_lo_clk) begin
+      acc_lo[k] <= lo_sum[31:0];
+      s21_cy[k] <= lo_sum[33:32];
+    end
+
+    always_ff @(posedge acc_hi_clk) begin
+      acc_hi[k] <= (s21_ff ? 16'd0 : acc_hi[k]) + 16'(s21_cy[k]) - {14'd0, s21_neg[k], 1'b0};
     end
   end
 
@@ -1476,10 +1610,7 @@ module lre_sgr
       s21_fv <= 1'b0;
       s21_ff <= 1'b0;
       s21_fl <= 1'b0;
-      s22_fv <= 1'b0;
-      s22_ff <= 1'b0;
       s22_fl <= 1'b0;
-      s23_fl <= 1'b0;
     end else begin
       s20_fv <= s19_fv;
       s20_ff <= s19_ff;
@@ -1487,10 +1618,7 @@ module lre_sgr
       s21_fv <= s20_fv;
       s21_ff <= s20_ff;
       s21_fl <= s20_fl;
-      s22_fv <= s21_fv;
-      s22_ff <= s21_ff;
       s22_fl <= s21_fl;
-      s23_fl <= s22_fl;
     end
   end
 
@@ -1530,18 +1658,25 @@ module lre_sgr
   logic [31:0]        sv_err;
   logic               sv_div_to1;
 
-  assign snap_stall = s23_fl & (sv_state != SV_IDLE);
-  assign snap_take  = s23_fl & advance;
+  assign snap_stall = s22_fl & (sv_state != SV_IDLE);
+  assign snap_take  = s22_fl & advance;
 
   // Sums 0 .. 5 are H00, H01, H11, C0, C1, Q
-  always_ff @(posedge clk) begin
-    if (snap_take) begin
-      for (int k = 0; k < 6; k++) begin
-        snap[k] <= {acc_hi[k], acc_lo[k]};
-      end
-      sv_set  <= tail_set;
-      sv_desc <= tail_desc;
+  logic snap_clk;
+
+  lre_cg u_cg_snap (
+    .clk         (clk),
+    .enable      (snap_take | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    for (int k = 0; k < 6; k++) begin
+      snap[k] <= {acc_hi[k], acc_lo[k]};
     end
+    sv_set  <= tail_set;
+    sv_desc <= tail_desc;
   end
 
   // Normalization shift
@@ -1550,7 +1685,25 @@ module lre_sgr
   logic [5:0]  mag_len;
   logic [15:0] sel_shifted;
 
-  assign sel_sum     = snap[sv_index];
+  // One sum mux serves the shift and the error program
+  logic [2:0] snap_index;
+
+  always_comb begin
+    if (sv_state == SV_ABS || sv_state == SV_SHIFT) begin
+      snap_index = sv_index;
+    end else begin
+      case (sv_pc)
+        4'd9:    snap_index = 3'd5;
+        4'd10:   snap_index = 3'd3;
+        4'd11:   snap_index = 3'd4;
+        4'd12:   snap_index = 3'd0;
+        4'd13:   snap_index = 3'd1;
+        default: snap_index = 3'd2;
+      endcase
+    end
+  end
+
+  assign sel_sum     = snap[snap_index];
   assign sel_mag     = sel_sum[47] ? 48'(-sel_sum) : sel_sum;
   assign sel_shifted = 16'($signed(sel_sum) >>> sv_shift);
 
@@ -1672,28 +1825,28 @@ module lre_sgr
       end
       4'd9: begin
         eng_k = 17'sd16384;
-        eng_v = sext48(snap[5]);
+        eng_v = sext48(sel_sum);
         eng_clear = 1'b1;
       end
       4'd10: begin
         eng_k = -(17'(sv_xq0) <<< 8);
-        eng_v = sext48(snap[3]);
+        eng_v = sext48(sel_sum);
       end
       4'd11: begin
         eng_k = -(17'(sv_xq1) <<< 8);
-        eng_v = sext48(snap[4]);
+        eng_v = sext48(sel_sum);
       end
       4'd12: begin
         eng_k = sv_k0;
-        eng_v = sext48(snap[0]);
+        eng_v = sext48(sel_sum);
       end
       4'd13: begin
         eng_k = sv_k01;
-        eng_v = sext48(snap[1]);
+        eng_v = sext48(sel_sum);
       end
       default: begin
         eng_k = sv_k1;
-        eng_v = sext48(snap[2]);
+        eng_v = sext48(sel_sum);
       end
     endcase
   end
