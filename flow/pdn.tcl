@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# pdn.tcl : power grid from M1 rails to M7 supply pins
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M7 straps are the block's supply pins, where the chip's M8 grid lands. Below
+# M6 nothing enters the keep-out: its rows are cut and its M1 to M5 are
+# obstructed, which the M5 straps stop at.
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# pdngen's default V6 arrays break the via spacing rule
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ----------------------------------------------------------------------------
+# Macro grids
+# ----------------------------------------------------------------------------
+# M5 straps across each macro's M4 supply pins, joined to the core's M6
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+  -cells $::env(MACROS) -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
