@@ -644,3 +644,46 @@ scan shift                       2.25 ns outside on a 5 ns clock                
 BIST is timed at 941 ps as a mode of its own. Its buses are registered in
 every wrapper, so they add one mux to the macro inputs and nothing to the
 read side.
+
+15 Size and outline
+===================
+
+15.1 Cell count
+---------------
+
+Table 15.1 gives the standard cells of each unit at the trial synthesis
+(slow corner, LVT, before scan and placement) against the plan's estimates.
+``LANES`` is 24, the only value at which the correlation schedule works
+(section 4.2), so the count is corrected rather than the array.
+
+================================= =========== ===========
+unit                              planned     synthesized
+================================= =========== ===========
+correlation array (``u_corr``)    22,000      44,366
+self-guided pipe (``u_sgr``)      11,000      38,838
+Wiener solver (``u_wiener``)      8,000       23,477
+shared divider (``u_div``)        (solver)    2,430
+loader and unit buffer            3,000       11,687
+result packer                     1,500       2,787
+register port                     1,500       899
+BIST controller                   2,000       488
+sequencer, resets, top            500         739
+total                             about       125,671
+                                  50,000
+================================= =========== ===========
+
+The plan counted gates of a wide library. In ASAP7 every flop has an
+inverting output (``DFFHQNx1``), which adds about 13,500 inverters, and the
+adders are mapped to fast lookahead structures for the 941 ps clock. The
+count stays below the specification's ceiling of 1.5 times 100,000 logic
+cells that the sign-off's size check applies.
+
+15.2 Outline
+------------
+
+The standard cells take 14,765 um2 at synthesis and the macros 15,168 um2.
+At 52% and 1.25:1 the core is 268.326 x 214.650 um (57,596 um2) and the die
+271.026 x 216.810 um, with the core 1.35 um inside the die at the west and
+east edges and 1.08 um at the north and south edges.
+After placement with scan flops, port buffers and repair the cells fill 55%
+of the core. The outline is fixed at RTL freeze.

@@ -1,0 +1,67 @@
+============================================================
+Nichel-LRE runs
+============================================================
+
+1 Run table
+===========
+
+Every run of the flow that decided something is listed below. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with ideal clocks and parasitics
+estimated from placement, so it is an estimate; the macros have a typical
+view only. Cells are standard cells after the stage, without macros.
+
+==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
+run  RTL            stage reached      func WNS   func TNS   bist WNS  bist TNS  hold WNS   overflow  DRC        cells
+                                       (ps)       (ps)       (ps)      (ps)      (ps)
+==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
+P1   first units    detailed place     -44.2      -3,536.6   -1,050.2  -63,530.6 11.8       --        --         174,155
+P2   new array      detailed place     -11.0      -98.8      -11.0     -145.6    11.8       --        --         145,330
+P3   smaller pipe   detailed place     -6.2       -20.8      2.6       0.0       11.8       --        --         129,368
+==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
+
+Utilization after placement was 56% in P1 and 55% in P2 and P3, with the
+outline set to 52% at synthesis.
+
+2 Records
+=========
+
+2.1 P1: BIST data register merged across wrappers
+-------------------------------------------------
+
+The first placement met the func target closely but missed bist mode by a
+whole period::
+
+    Startpoint: u_ubuf.g_mem[3].u_ram.test_data$_DFF_P_
+    Endpoint: u_ubuf.g_mem[7].u_ram.u_macro
+         73  362.7 2384.7  343.8  569.4 ^ _266897_/Y (BUFx2_ASAP7_75t_L)
+                   3212.5 1341.9 1911.2 ^ u_ubuf.g_mem[7].u_ram.u_macro/wd_in[127] (fakeram_256x128)
+                                -1050.2   slack (VIOLATED)
+
+Synthesis had merged the eight identical BIST data registers of the unit
+buffer wrappers into one flop that drives 1,024 macro data pins. The flow's
+own SDC held ``bist_en`` at 0, so placement never repaired those nets. The
+flow SDC now leaves ``bist_en`` and ``scan_en`` free, so that placement repairs
+the paths of every mode; the mode SDCs of sign-off keep their case analysis.
+
+A comparison on the same netlist showed that ABC's delay script gave -153 ps
+against -44 ps for the area script, with about 20% fewer cells, so the area
+script stayed.
+
+2.2 P2 and P3: new correlation array and a smaller self-guided pipe
+-------------------------------------------------------------------
+
+P2 took the final correlation array (Booth lanes, ring clock gate) and the
+merged flow SDC, and both modes came within 11 ps. Before P3 the self-guided
+pipe was rebuilt for area (squarers that form each cross product once,
+stored squares for the edge columns, a table of 256 - A, carry-save
+projection products, clock gates on wide registers), from 54,796 to 38,838
+cells at synthesis with the same function and throughput. P3 meets the
+placement target of -47 ps in both modes. Its worst paths run from the
+correlation array's centre copies to the lane products::
+
+    func  u_corr.centre[38] -> u_corr.g_lane[9].u_lane.product[15]    -6.2 ps
+    bist  u_ubuf.a_macro_r[0] -> u_corr.g_shadow[3].value[4]            2.6 ps
+
+The BIST data registers are still merged by synthesis in P3; repair buffers
+the net instead. Scan chains were not stitched in P1 to P3, the clock tree
+was ideal, and hold was not repaired.

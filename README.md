@@ -12,23 +12,29 @@ below and the open items are listed in `signoff/pending` and `tb/pending`.
 
 ## Layout
 
-Placed layout, run named below (no routing yet):
+Placed layout of run P3 (no clock tree or routing yet): unit buffer row in the
+middle, correlation banks to the north, self-guided macros to the south,
+monitor keep-out at the southwest corner.
 
-![placed layout](runs/placed.png)
+![placed layout](runs/lre_place.png)
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps | pending | |
-| throughput, one luma and two chroma units | <= 120,000 cycles | pending | |
-| BIST run over 24 macros | <= 40,000 cycles | pending | |
-| standard cells (estimate) | about 50,000 | pending | |
-| outline | 1.25:1, 52% at synthesis | pending | |
-| SLVT share | <= 35% of cells | pending | |
-| scan chains | 16, lengths within 10% | not built yet | |
+| core clock, SS 0.63 V 100 C, func | 941 ps | WNS -6.2 ps after placement (estimate, ideal clock) | P3 |
+| core clock, bist mode | 941 ps | WNS +2.6 ps after placement (estimate, ideal clock) | P3 |
+| throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles | bench `workload` on RTL |
+| BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles | bench on RTL |
+| standard cells (estimate) | about 50,000 | 125,671 at synthesis, 129,368 placed | P3 |
+| outline | 1.25:1, 52% at synthesis | core 268.326 x 214.650 um, 51.97% | P3 |
+| SLVT share | <= 35% of cells | 0.5% | P3 |
+| scan chains | 16, lengths within 10% | stitched in the flow, not yet measured on the main run | |
 | static IR drop | <= 3% per rail | not run yet | |
+| sign-off in func, bist, shift | SIGNOFF PASS | not run yet (no routed database) | |
 
+The cell count is well above the plan's estimate; the specification, section
+15, explains why, and it stays below the sign-off's size ceiling.
 Figures that rest on the typical-only SRAM views are estimates.
 
 ## Tools
