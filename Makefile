@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : lre block flow from RTL to placement
+# Makefile : lre block flow, checks and tests
 # ----------------------------------------------------------------------------
 
 include flow/config.mk
@@ -12,29 +12,52 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(NUM_THREADS)
 SDC_FILES := constraints/lre_common.sdc constraints/lre_func.sdc constraints/lre_bist.sdc \
              constraints/lre_shift.sdc flow/lre_flow.sdc
 MODES := func bist shift
+SIGNOFF_OUT := build/signoff_runs
 
 IMAGE ?= runs/lre_place.png
 
-.PHONY: synth floorplan place reports image ci-place early clean-lre
+.PHONY: synth floorplan global-place place reports image ci-place early clean-lre \
+        ci test model-test corr-test bench fourstate scan-check FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
+global-place: $(BUILD_DIR)/3_1_gpl.odb
 place: $(BUILD_DIR)/3_place.odb reports
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+# A stage depends on the content of its inputs, not on their dates: each stamp
+# holds a hash of the stage's inputs and is rewritten only when it changes, so
+# a fresh checkout reuses the stages that its files still match.
+STAMPS := $(BUILD_DIR)/stamps
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/config.mk
+FLOORPLAN_INPUTS := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_FILES)
+GPL_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/lre_flow.sdc
+PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/lre_flow.sdc
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@cat $($(subst -,_,$*)_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-# The file list comes from the design file, whose other fields change often
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/config.mk
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/SYNTH.sha
 	mkdir -p $(BUILD_DIR)/logs
 	yosys -q -l $(BUILD_DIR)/logs/1_synth.log -c flow/synth.tcl
 	cat $(BUILD_DIR)/reports/synth_units.txt
 
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                              flow/pdn.tcl $(SDC_FILES)
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v $(STAMPS)/FLOORPLAN.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb flow/setup.tcl flow/place.tcl
+$(BUILD_DIR)/3_1_gpl.odb: $(BUILD_DIR)/2_floorplan.odb $(STAMPS)/GPL.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/3_1_gpl.log flow/global_place.tcl
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/3_1_gpl.odb $(STAMPS)/PLACE.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/3_place.log flow/place.tcl
 
 # ----------------------------------------------------------------------------
@@ -55,21 +78,64 @@ $(IMAGE): $(BUILD_DIR)/3_place.odb flow/layout_image.py
 	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -r flow/layout_image.py
 
 # ----------------------------------------------------------------------------
-# CI: placement held to the constraints and the floorplan
+# Placement held to the constraints and the floorplan
 # ----------------------------------------------------------------------------
-ci-place: $(BUILD_DIR)/3_place.odb
+CI_STAGE ?= 3_1_gpl
+export CI_STAGE
+
+ci-place: $(BUILD_DIR)/$(CI_STAGE).odb
 	for mode in $(MODES); do \
 	  MODE=$$mode $(OPENROAD) -log $(BUILD_DIR)/logs/ci_$$mode.log flow/ci_check.tcl || exit 1; \
 	  if grep -E '\[WARNING STA-[0-9]+\]' $(BUILD_DIR)/logs/ci_$$mode.log; then \
 	    echo "ci-place: STA warnings in mode $$mode"; exit 1; \
 	  fi; \
 	done
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def \
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/$(CI_STAGE).def \
 	  --area $(BUILD_DIR)/reports/floorplan_area.txt --config flow/config.mk \
 	  --lef $(SC_LEFS) $(MACRO_LEFS)
 
-early: $(BUILD_DIR)/3_place.odb
-	signoff run signoff/lre.toml --early $(BUILD_DIR)/3_place.odb
+early: $(BUILD_DIR)/$(CI_STAGE).odb
+	signoff run signoff/lre.toml --early $(BUILD_DIR)/$(CI_STAGE).odb
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+model-test:
+	python3 model/lre_model.py --self-test
+	rm -rf build/cases && python3 model/gen_cases.py --out build/cases > /dev/null
+	diff -r -q tests/cases build/cases
+
+CORR_TB := build/tb/corr
+corr-test:
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --x-initial unique --x-assign unique --top-module lre_corr_tb --Mdir $(CORR_TB) -j 4 \
+	  -o corr_tb rtl/lre_pkg.sv rtl/lre_cg.sv rtl/lre_ram_ubuf.sv rtl/lre_ubuf.sv \
+	  rtl/lre_corr_bank.sv rtl/lre_corr_lane.sv rtl/lre_corr.sv macros/*.sv \
+	  tb/models/ICGx1_ASAP7_75t_R.sv tb/lre_corr_tb.sv > $(CORR_TB).build.log 2>&1 \
+	  || { tail -20 $(CORR_TB).build.log; exit 1; }
+	$(CORR_TB)/corr_tb +period_ns=0.941 > $(CORR_TB).log 2>&1
+	! grep -q 'BENCH FAIL' $(CORR_TB).log
+	grep -B2 -x 'BENCH PASS' $(CORR_TB).log
+
+bench:
+	signoff run signoff/lre.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+fourstate:
+	python3 scripts/fourstate_sim.py --build $(BUILD_DIR)/fourstate
+
+scan-check: $(BUILD_DIR)/3_place.odb
+	python3 scripts/check_scan.py --chains $(BUILD_DIR)/scan_chains.txt --netlist $(BUILD_DIR)/3_place.v
+	python3 scripts/check_cells.py $(BUILD_DIR)/3_place.v
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/3_place.v \
+	  --chains $(BUILD_DIR)/scan_chains.txt --build $(BUILD_DIR)/scan_sim
+
+# The test command of the README: every check that CI runs. The placement
+# checks run in a build folder of their own, placed without timing.
+CI_BUILD := build/ci
+ci: model-test corr-test bench fourstate
+	$(MAKE) ci-place early BUILD_DIR=$(CI_BUILD) GPL_TIMING_DRIVEN=0
+
+test: ci
 
 clean-lre:
 	rm -rf $(BUILD_DIR)

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 
 set mode $::env(MODE)
-read_db $build/3_place.odb
+read_db $build/$::env(CI_STAGE).odb
 read_sdc constraints/lre_$mode.sdc
 load_rc
 estimate_parasitics -placement

@@ -68,5 +68,6 @@ export TAP_CELL            := TAPCELL_ASAP7_75t_L
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY       := 0.70
+export GPL_TIMING_DRIVEN   ?= 1
 export SETUP_MARGIN_PS     := 0
 export PLACE_REPAIR_TIMING ?= 1

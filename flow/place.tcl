@@ -1,19 +1,21 @@
 # ----------------------------------------------------------------------------
-# place.tcl : timing-driven global and detailed placement
+# place.tcl : scan chains, repair and detailed placement
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
 
-read_db $build/2_floorplan.odb
+read_db $build/3_1_gpl.odb
 restrict_cells
 read_sdc flow/lre_flow.sdc
 load_rc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Scan chains
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Stitched on the global placement, so that the repairs below see the chain
+# nets and hold the shift paths to their constraints.
+source flow/scan_chains.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
@@ -85,3 +87,4 @@ if {$slvt >= 0.35 * $cells} {
 
 write_db $build/3_place.odb
 write_def $build/3_place.def
+write_verilog $build/3_place.v

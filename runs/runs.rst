@@ -17,10 +17,13 @@ run  RTL            stage reached      func WNS   func TNS   bist WNS  bist TNS 
 P1   first units    detailed place     -44.2      -3,536.6   -1,050.2  -63,530.6 11.8       --        --         174,155
 P2   new array      detailed place     -11.0      -98.8      -11.0     -145.6    11.8       --        --         145,330
 P3   smaller pipe   detailed place     -6.2       -20.8      2.6       0.0       11.8       --        --         129,368
+P4   smaller pipe   detailed place,    -5.2       -41.6      -2.7      -9.2      11.8       --        --         129,433
+                    16 scan chains
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
-Utilization after placement was 56% in P1 and 55% in P2 and P3, with the
-outline set to 52% at synthesis.
+Utilization after placement was 56% in P1 and 55% in P2 to P4, with the
+outline set to 52% at synthesis. P4 is the database that the clock tree
+stage starts from.
 
 2 Records
 =========
@@ -65,3 +68,26 @@ correlation array's centre copies to the lane products::
 The BIST data registers are still merged by synthesis in P3; repair buffers
 the net instead. Scan chains were not stitched in P1 to P3, the clock tree
 was ideal, and hold was not repaired.
+
+2.3 P4: scan chains stitched at placement
+-----------------------------------------
+
+P4 adds the stitching of 16 chains after global placement, so that repair and
+detailed placement see the chain nets. The chains hold 843 or 844 flops each
+(13,495 scan flops; the four reset synchronizer flops stay off the chains).
+The project's checks on the placed netlist::
+
+    chains: 16, flops: 13495, lengths 843 to 844
+    netlist: every chain traced from scan_in to scan_out
+    SCAN RESULT: 0 of 14553 scan_out bits wrong, 1752 clocks
+    SLVT 637 (0.5%), LVT 128,769, RVT 27 (clock gates)
+
+Both modes stay inside the placement target (func -5.2 ps, bist -2.7 ps).
+Shift mode was read on P3 with ideal clocks: the capture paths between the
+two register domains are timed on ``clk`` (``u_regs.core_rdata`` to
+``u_regs.reg_rdata``, hold +81 ps), and one path misses setup by 11.6 ps,
+from ``rst_n`` through the reset distribution to the ``smp_ready`` gate. In
+test mode the reset synchronizer passes the pin through, so the path is a
+real shift-mode path that uses 4,500 ps of port budget. It is open, and is
+repaired at the clock tree stage or in the RTL (a registered copy of the
+reset for the port gates).

@@ -12,7 +12,7 @@ below and the open items are listed in `signoff/pending` and `tb/pending`.
 
 ## Layout
 
-Placed layout of run P3 (no clock tree or routing yet): unit buffer row in the
+Placed layout of run P4 (no clock tree or routing yet): unit buffer row in the
 middle, correlation banks to the north, self-guided macros to the south,
 monitor keep-out at the southwest corner.
 
@@ -22,14 +22,14 @@ monitor keep-out at the southwest corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, func | 941 ps | WNS -6.2 ps after placement (estimate, ideal clock) | P3 |
-| core clock, bist mode | 941 ps | WNS +2.6 ps after placement (estimate, ideal clock) | P3 |
+| core clock, SS 0.63 V 100 C, func | 941 ps | WNS -5.2 ps after placement (estimate, ideal clock) | P4 |
+| core clock, bist mode | 941 ps | WNS -2.7 ps after placement (estimate, ideal clock) | P4 |
 | throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles | bench `workload` on RTL |
 | BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles | bench on RTL |
-| standard cells (estimate) | about 50,000 | 125,671 at synthesis, 129,368 placed | P3 |
+| standard cells (estimate) | about 50,000 | 125,671 at synthesis, 129,433 placed | P4 |
 | outline | 1.25:1, 52% at synthesis | core 268.326 x 214.650 um, 51.97% | P3 |
-| SLVT share | <= 35% of cells | 0.5% | P3 |
-| scan chains | 16, lengths within 10% | stitched in the flow, not yet measured on the main run | |
+| SLVT share | <= 35% of cells | 0.5% | P4 |
+| scan chains | 16, lengths within 10% | 16 chains of 843 to 844 flops, shift simulation passes | P4 |
 | static IR drop | <= 3% per rail | not run yet | |
 | sign-off in func, bist, shift | SIGNOFF PASS | not run yet (no routed database) | |
 
@@ -47,10 +47,26 @@ NumPy, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
     make ci
 
-`make ci` is what `.ci/run` calls. It runs the model's self-test, the
-correlation array unit test, `signoff run signoff/lre.toml --only
-lock,design,bench`, the flow through global placement with its checks,
-`signoff run --early` on the placed database and the floorplan check.
+`.ci/run` calls it. It runs the model's self-test and checks that the
+generator still writes the committed cases, the correlation array unit test,
+`signoff run signoff/lre.toml --only lock,design,bench,coverage,mutants`, the
+four-state simulation with `res_ready` held low, and then the flow through
+global placement (placed without timing to keep CI short) with the placement
+checks of every mode, `signoff run --early` on that database, and the
+floorplan check.
+
+## Building
+
+| command | result |
+|---|---|
+| `make synth` | `build/lre/1_synth.v` and cells per unit |
+| `make floorplan` | `2_floorplan.odb`: outline, macros, pins, keep-out, grid, scan flops |
+| `make place` | `3_place.odb`, `3_place.v`, scan chain order, timing by mode |
+| `make scan-check` | chain balance and tracing, Vt share, shift simulation |
+| `make image` | `runs/lre_place.png` |
+
+Each stage reruns when the content of its inputs changes. `build/` may be a
+link to a cache folder.
 
 ## Layout of the repository
 
