@@ -107,6 +107,7 @@ model-test:
 
 CORR_TB := build/tb/corr
 corr-test:
+	mkdir -p $(CORR_TB)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --x-initial unique --x-assign unique --top-module lre_corr_tb --Mdir $(CORR_TB) -j 4 \
 	  -o corr_tb rtl/lre_pkg.sv rtl/lre_cg.sv rtl/lre_ram_ubuf.sv rtl/lre_ubuf.sv \

@@ -53,8 +53,8 @@ Table 2.1 lists the findings of the first review.
      - Bench run ``bist_busy``.
    * - DR-6
      - serious
-     - A core reset alone during a register read can    E return a cleared value as a normal reply, and the core can repeat the last request after reset.
-     - ach reset seen in the other domain, both handshake sides cleared by either reset, defined value and sticky status bit, core serves only a request raised after its reset; minimum reset lengths.
+     - A core reset alone during a register read can return a cleared value as a normal reply, and the core can repeat the last request after reset.
+     - Each reset seen in the other domain, both handshake sides cleared by either reset, defined value and sticky status bit, core serves only a request raised after its reset; minimum reset lengths.
      - Bench runs ``reset_core`` and ``reset_reg``.
    * - DR-7
      - moderate
@@ -95,14 +95,14 @@ Table 2.2 lists the cases of the second review.
      - Bench records of every set on textured units against the model, whose rule is the specification's.
    * - DR-12
      - serious
-     - In capture the two domains run from ``clk`` but  T no mode times the crossings as synchronous       n paths, so hold can fail in scan capture.
-     - he shift constraints leave ``scan_en`` free and set   S o asynchronous exception between the domains, so capture paths are timed and repaired.
-     - hift-mode timing at both corners.
+     - In capture the two domains run from ``clk``, but no mode times the crossings as synchronous paths, so hold can fail in scan capture.
+     - The shift constraints leave ``scan_en`` free and set no asynchronous exception between the domains, so capture paths are timed and repaired.
+     - Shift-mode timing: the capture paths between the domains are timed on ``clk`` (run P3, hold +69 to +81 ps with ideal clocks); both corners after the clock tree.
    * - DR-13
      - serious
-     - A core reset clears the held read data before the register side captures it, returning zeros   o with no status bit.
-     - The core's held read data has no reset and changes nly when a new request is served.
-     - Bench run ``reset_core`` (read meeting a core reset).
+     - A core reset clears the held read data before the register side captures it, returning zeros with no status bit.
+     - The core's held read data has no reset and changes only when a new request is served.
+     - Bench run ``reset_core``: a core reset swept across a read returns the true value, or zero with ``core_reset_hit`` set.
 
 The budget review found no fault in the outline, the bank read-add loop,
 macro hold at the fast corner, the BIST length, the cell estimate or the
