@@ -8,7 +8,7 @@ samples. It is one flat block in ASAP7 at 1.0625 GHz, with 24 SRAM macros,
 memory BIST, full scan and clock gating.
 
 The design is **not signed off**. The state of each target is in the table
-below and the open items are listed in `signoff/pending` and `tb/pending`.
+below and the open items are listed in `signoff/pending`.
 
 ## Layout
 
