@@ -153,17 +153,21 @@ The run passed with 1,912 checks in 126,527 cycles.
 
 The sign-off tool draws 30 mutants over all modules and 20 in control logic,
 and requires 26 and 14 of them to be caught. Table 4.1 gives the result
-before and after the changes of section 4.2.
+before and after the changes of section 4.2, and on the self-guided pipe
+rebuilt for area (the clean-clone run of ``make ci``).
 
 =================================== ============ ============ ============
 out folder                          all          control      survivors
 =================================== ============ ============ ============
 ``build/signoff_runs/mut2``         27 of 30     18 of 20     5, 12, 24, 90, 97
 ``build/signoff_runs/mut4``         28 of 30     18 of 20     5, 24, 90, 97
+``build/signoff_runs/ci_function``  29 of 30     19 of 20     5, 96
 =================================== ============ ============ ============
 
-In both, mutant 14 was proven equivalent by the tool and mutant 99 set aside
-by its rule.
+In the first two, mutant 14 was proven equivalent by the tool and mutant 99
+set aside by its rule. The rebuilt pipe no longer has the edge registers of
+survivors 24 and 90, and survivor 96 of the last run is the lost reset of
+``s2_pf`` that was survivor 97 before (section 4.5).
 
 4.2 Survivors
 -------------
@@ -192,18 +196,18 @@ Table 4.2 gives each survivor and its outcome.
        (``lre_ubuf.sv``, line 70)
      - equivalent
      - See section 4.3.
-   * - 24
+   * - 24 (gone)
      - enable of the second write of ``edge_e[0]`` inverted (``lre_sgr.sv``,
        the ``else if`` of line 832)
      - equivalent
      - See section 4.4.
-   * - 90
+   * - 90 (gone)
      - second write of ``edge_cs1[0]`` also enabled when the first is
        (``lre_sgr.sv``, line 832)
      - equivalent
      - See section 4.4.
-   * - 97
-     - synchronous reset of ``s2_pf`` lost (``lre_sgr.sv``, line 705)
+   * - 97, later 96
+     - synchronous reset of ``s2_pf`` lost (``lre_sgr.sv``, line 705, later 723)
      - equivalent
      - See section 4.5.
 
@@ -226,6 +230,10 @@ cycle timing of the records, which the specification leaves open.
 
 4.4 Radius-1 sums of the outer edge columns
 -------------------------------------------
+
+This section describes the pipe before it was rebuilt for area. The rebuilt
+pipe keeps no radius-1 state for the outer edge columns, so these mutants
+cannot be drawn any more.
 
 The self-guided pipe keeps the column sums of the edge columns 0, 1, N+4
 and N+5 in ``edge_cs2``, ``edge_cs1``, ``edge_d1``, ``edge_d2`` and
@@ -270,7 +278,9 @@ branches   978 of 989        98.9%
 ========== ================= =========
 
 33 points in constant functions or in code that constants switch off are not
-counted. Nine of the 11 branches not reached are the arithmetic corners
+counted. The clean-clone run of ``make ci`` after the self-guided pipe was
+rebuilt gave the same shares (``build/signoff_runs/ci_function``). Nine of
+the 11 branches not reached are the arithmetic corners
 listed in section 6. The other two are case defaults that no state or slot
 code reaches (``lre_wiener``, lines 114 and 1135).
 
