@@ -140,3 +140,6 @@ test: ci
 
 clean-lre:
 	rm -rf $(BUILD_DIR)
+
+# Clock tree, routing, finishing and stream-out
+include flow/backend.mk

@@ -19,9 +19,15 @@ P2   new array      detailed place     -11.0      -98.8      -11.0     -145.6   
 P3   smaller pipe   detailed place     -6.2       -20.8      2.6       0.0       11.8       --        --         129,368
 P4   smaller pipe   detailed place,    -5.2       -41.6      -2.7      -9.2      11.8       --        --         129,433
                     16 scan chains
+R1   smaller pipe   clock tree         -83.8      -526.9     --        --        -15.9      --        --         137,888
+R1   smaller pipe   global route,      -29.9      -1,856.0   --        --        4.6        0         --         139,889
+                    repaired
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
-Utilization after placement was 56% in P1 and 55% in P2 to P4, with the
+The R1 rows are timed with the flow's merged SDC, which holds every mode's
+paths to the core period, so their func columns stand for all modes; their
+hold is at the fast corner with the built clock tree. Utilization after
+placement was 56% in P1 and 55% in P2 to P4, with the
 outline set to 52% at synthesis. P4 is the database that the clock tree
 stage starts from.
 
@@ -91,3 +97,31 @@ test mode the reset synchronizer passes the pin through, so the path is a
 real shift-mode path that uses 4,500 ps of port budget. It is open, and is
 repaired at the clock tree stage or in the RTL (a registered copy of the
 reset for the port gates).
+
+2.4 R1: clock tree and global route
+-----------------------------------
+
+R1 starts from P4. The clock tree is built with clock wires estimated on M5
+(19 ohm/um) and BUFx12f buffers; the macro clock pins are taken off the
+general tree and hung on it where it arrives about 50 ps ahead of the flops
+that drive the macro inputs, so that macro hold (55 ps with the derate) does
+not need thousands of buffers. The project's clock report after the tree::
+
+    clock    corner   sinks       min      mean       max      skew
+    clk      ss       13378     363.8     408.1     455.5      91.7
+    clk      ff       13378     222.7     262.5     298.3      75.7
+    reg_clk  ss         121     136.8     140.3     147.1      10.3
+
+Setup and hold are repaired at the slow and fast corners together, with the
+merged flow SDC (every mode's paths at the core period). After the tree
+setup was -83.8 ps at SS and hold -15.9 ps at FF. After global routing and
+repair::
+
+    ss   setup WNS    -29.9 ps   TNS    -1856.0 ps   hold WNS      5.6 ps
+    ff   setup WNS    214.4 ps   TNS        0.0 ps   hold WNS      4.6 ps
+    overflow markers 0
+    ANT-0002 Found 0 net violations.
+
+With no overflow and setup within 30 ps, detailed routing was started. Its
+first pass left 24,840 violations, and it needs about 39 GB of memory at
+eight threads.

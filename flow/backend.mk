@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# backend.mk : clock tree, routing, finishing and stream-out
+# ----------------------------------------------------------------------------
+# Included from the Makefile after its own stages, whose variables it uses.
+
+include flow/backend_config.mk
+
+.PHONY: cts route finish
+
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+finish: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+BACKEND_INPUTS := flow/config.mk flow/backend_config.mk flow/clock_report.tcl $(SDC_FILES)
+CTS_INPUTS     := $(BACKEND_INPUTS) flow/cts.tcl
+ROUTE_INPUTS   := $(BACKEND_INPUTS) flow/route.tcl
+FINISH_INPUTS  := $(BACKEND_INPUTS) flow/finish.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/CTS.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log flow/cts.tcl
+
+# route.tcl stops ahead of detailed routing, with its reasons, when global
+# routing overflows or setup is far off. It then leaves 5_1_grt.odb only.
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/ROUTE.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/5_route.log flow/route.tcl
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(STAMPS)/FINISH.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl
+
+# ----------------------------------------------------------------------------
+# Stream-out
+# ----------------------------------------------------------------------------
+# The technology file finds its LEFs relative to the DEF's folder, so it is
+# written there. Placement blockages stay in the DEF and out of the GDS.
+$(BUILD_DIR)/klayout.lyt: $(KLAYOUT_TECH)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $@.new --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(BUILD_DIR)
+	sed -e 's|<produce-placement-blockages>true|<produce-placement-blockages>false|' $@.new > $@
+	rm $@.new
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=$(BUILD_DIR)/6_final.tmp.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/6_gds.log; exit 1; }
+	mv $(BUILD_DIR)/6_final.tmp.gds $@
+	grep -E 'WARNING|ERROR' $(BUILD_DIR)/logs/6_gds.log || true

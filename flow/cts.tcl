@@ -1,0 +1,302 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock tree, macro clock taps and repair
+# ----------------------------------------------------------------------------
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Views at the slow and fast corners
+# ----------------------------------------------------------------------------
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+define_corners ss ff
+foreach lib $::env(LIBS_SS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(LIBS_FF) {
+  read_liberty -corner ff $lib
+}
+
+read_db $build/3_place.odb
+read_sdc flow/lre_flow.sdc
+
+# The crossing bound from clk to reg_clk would time scan_en and scan_in into
+# the register domain's scan flops at one core period, counted from the tree's
+# mean arrival: scan_en through its whole tree, and scan_in[15] from 470 ps
+# after an edge that comes 440 ps late. Neither path is used outside shift,
+# where reg_clk is muxed to clk, so the flow leaves them out.
+set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks reg_clk]
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_ROUTING_LAYERS)
+
+# RVT stays for the clock gate and the port driver, SLVT is open to repair
+foreach pattern [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R] {
+  set cells [get_lib_cells -quiet $pattern]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of their flops. Their clock pins are cut off for the build and hung
+# on the register tree afterwards. The flops that launch the shortest path
+# into each macro are noted first, while the pins are still clocked.
+set macro_pins {}
+set macro_launch {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set clock_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend clock_pins $iterm
+    }
+  }
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set launch {}
+  foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [[[get_property $path startpoint] instance] find_pin CLK]
+    if {$pin ne "NULL"} {
+      lappend launch $pin
+    }
+  }
+  dict set macro_pins $name $clock_pins
+  dict set macro_launch $name [lsort -unique $launch]
+  foreach iterm $clock_pins {
+    $iterm disconnect
+  }
+}
+puts "CTS: [dict size $macro_pins] macros taken off the clock for the build"
+
+# ----------------------------------------------------------------------------
+# Register tree
+# ----------------------------------------------------------------------------
+# Each clock gate drives a subtree of up to 3,400 flops, so its clock arrives
+# about 250 ps ahead of the flops that launch its enable at the slow corner.
+# The RTL's ICGx1 is swapped for a stronger gate to take some of that back.
+set gate_master [[ord::get_db] findMaster $::env(CTS_CLOCK_GATE)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_UM) \
+  -balance_levels \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Macro clock taps
+# ----------------------------------------------------------------------------
+# Each macro gets a clock buffer of its own beside its clock pins, fed from
+# the tree net whose fast-corner arrival is closest to the mean of its
+# launching flops less the lead. A second pass corrects each choice by the
+# arrival that the first one gave.
+proc fast_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk ff]} {
+    return ""
+  }
+  return [expr {[dict get $times clk ff] * 1e12}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Only nets of the free tree qualify: one behind a clock gate would stop the
+# macro with the gate's enable.
+proc free_taps {} {
+  set taps {}
+  set nets [list [$::block findNet clk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[string match macro_clkbuf_* [$inst getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} continue
+      lappend nets [$output getNet]
+      set arrival [fast_arrival [get_pins [$inst getName]/Y]]
+      if {$arrival eq ""} continue
+      lassign [$inst getLocation] x y
+      lappend taps [list [$output getNet] $arrival [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+    }
+  }
+  return $taps
+}
+
+proc nearest_tap {taps x y target} {
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance > $::env(MACRO_TAP_RADIUS_UM)} continue
+    set cost [expr {abs($arrival - $target) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    error "CTS: no free tree buffer within $::env(MACRO_TAP_RADIUS_UM) um of ($x, $y)"
+  }
+  return $best
+}
+
+sta::worst_slack_cmd max
+set taps [free_taps]
+puts "CTS: [llength $taps] free tree buffers can feed a macro"
+
+set lead $::env(MACRO_CLOCK_LEAD_PS)
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set index 0
+set macro_buffers {}
+dict for {name clock_pins} $macro_pins {
+  set arrivals {}
+  foreach pin [dict get $macro_launch $name] {
+    set arrival [fast_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "CTS: no clocked flop launches into $name"
+  }
+  set target [expr {[mean $arrivals] - $lead}]
+
+  # Beside the pins, outside the macro
+  set box [[$block findInst $name] getBBox]
+  set pin_box [[lindex $clock_pins 0] getBBox]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x [expr {double([$box xMin]) / $dbu - 2.0}]
+  } else {
+    set x [expr {double([$box xMax]) / $dbu + 0.5}]
+  }
+  set y [expr {double([$pin_box yMin]) / $dbu}]
+
+  set buffer [odb::dbInst_create $block $buffer_master macro_clkbuf_$index]
+  set net [odb::dbNet_create $block macro_clk_$index]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $net
+  foreach iterm $clock_pins {
+    $iterm connect $net
+  }
+  set tap [nearest_tap $taps $x $y [expr {$target - $::env(MACRO_BUFFER_PS)}]]
+  [$buffer findITerm A] connect [lindex $tap 0]
+  dict set macro_buffers $name [list $buffer $target $x $y]
+  incr index
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+dict for {name entry} $macro_buffers {
+  lassign $entry buffer target x y
+  set tap_net [[$buffer findITerm A] getNet]
+  set tap_arrival [fast_arrival [get_pins [$buffer getName]/A]]
+  set macro_arrival [fast_arrival [get_pins [$buffer getName]/Y]]
+  set stage_delay [expr {$macro_arrival - $tap_arrival}]
+  set tap [nearest_tap $taps $x $y [expr {$target - $stage_delay}]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [lindex $tap 0]
+  puts [format "CTS: %-34s from %-34s launch %6.1f ps, buffer stage %5.1f ps (FF)" \
+    [string map {\\ {}} $name] [[lindex $tap 0] getName] [expr {$target + $lead}] $stage_delay]
+}
+global_connect
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc flow/lre_flow.sdc
+set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks reg_clk]
+estimate_parasitics -placement
+
+set stage 4_cts_tree
+source flow/clock_report.tcl
+foreach corner {ss ff} {
+  puts [format "CTS tree %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $corner \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+}
+
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits 1 -format end \
+  > $reports/4_cts_tree_endpoints.rpt
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $reports/4_cts_tree_path.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 4
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set stage 4_cts
+source flow/clock_report.tcl
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} {
+    incr slvt
+  }
+}
+sta::redirect_string_begin
+report_design_area
+set area [string trim [sta::redirect_string_end]]
+
+set handle [open $reports/4_cts_summary.txt w]
+foreach corner {ss ff} {
+  puts $handle [format "%-4s setup WNS %8.1f ps   TNS %10.1f ps   hold WNS %8.1f ps" $corner \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+}
+puts $handle $area
+puts $handle [format "standard cells   %d" $cells]
+puts $handle [format "slvt cells       %d (%.1f%%)" $slvt [expr {100.0 * $slvt / $cells}]]
+close $handle
+puts [exec cat $reports/4_cts_summary.txt]
+
+write_db $build/4_cts.odb
