@@ -31,7 +31,9 @@ monitor keep-out at the southwest corner.
 | SLVT share | <= 35% of cells | 0.5% | P4 |
 | scan chains | 16, lengths within 10% | 16 chains of 843 to 844 flops, shift simulation passes | P4 |
 | static IR drop | <= 3% per rail | not run yet | |
-| sign-off in func, bist, shift | SIGNOFF PASS | not run yet (no routed database) | |
+| setup after global route, all modes (flow SDC) | 941 ps | WNS -29.9 ps at SS (estimate) | R1 |
+| hold after global route | >= 0 | +4.6 ps at FF, +5.6 ps at SS (estimate) | R1 |
+| sign-off in func, bist, shift | SIGNOFF PASS | not run yet (detailed routing in progress) | |
 
 The cell count is well above the plan's estimate; the specification, section
 15, explains why, and it stays below the sign-off's size ceiling.
@@ -64,6 +66,9 @@ floorplan check.
 | `make place` | `3_place.odb`, `3_place.v`, scan chain order, timing by mode |
 | `make scan-check` | chain balance and tracing, Vt share, shift simulation |
 | `make image` | `runs/lre_place.png` |
+| `make cts` | `4_cts.odb`, clock arrival and skew per corner |
+| `make route` | `5_1_grt.odb` after global routing and repair, `5_route.odb` after detailed routing |
+| `make finish` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.gds`, timing per mode and corner |
 
 Each stage reruns when the content of its inputs changes. `build/` may be a
 link to a cache folder.
