@@ -22,11 +22,15 @@ P4   smaller pipe   detailed place,    -5.2       -41.6      -2.7      -9.2     
 R1   smaller pipe   clock tree         -83.8      -526.9     --        --        -15.9      --        --         137,888
 R1   smaller pipe   global route,      -29.9      -1,856.0   --        --        4.6        0         --         139,889
                     repaired
+R1   smaller pipe   detailed route,    -13.3      -41.0      -13.7     -41.4     -8.6       0         0          139,889
+                    GDS
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
 The R1 rows are timed with the flow's merged SDC, which holds every mode's
 paths to the core period, so their func columns stand for all modes; their
-hold is at the fast corner with the built clock tree. Utilization after
+hold is at the fast corner with the built clock tree. The last R1 row is
+timed by mode with extracted parasitics; its shift mode misses hold by
+546 ps at SS and 331 ps at FF (section 2.5). Utilization after
 placement was 56% in P1 and 55% in P2 to P4, with the
 outline set to 52% at synthesis. P4 is the database that the clock tree
 stage starts from.
@@ -125,3 +129,33 @@ repair::
 With no overflow and setup within 30 ps, detailed routing was started. Its
 first pass left 24,840 violations, and it needs about 39 GB of memory at
 eight threads.
+
+2.5 R1: detailed route and final database
+-----------------------------------------
+
+Detailed routing took 45 minutes on eight threads and peaked at 42.6 GB, on a
+machine with 47 GB and no swap. Its violations fell from 24,840 to 2,510,
+1,572, 38 and 0. The final database has no unrouted net, nothing on M8 or
+M9, 757,870 um of signal wire and 635,433 filler cells, and the GDS is
+streamed. Timing by mode with extracted parasitics (``runs/excerpts``)::
+
+    func   ss  setup WNS  -13.3 ps  hold WNS   -0.4 ps
+           ff  setup WNS  145.4 ps  hold WNS   -8.6 ps
+    bist   ss  setup WNS  -13.7 ps  hold WNS   -0.4 ps
+           ff  setup WNS  146.4 ps  hold WNS   -8.6 ps
+    shift  ss  setup WNS   23.7 ps  hold WNS -545.8 ps
+           ff  setup WNS  195.7 ps  hold WNS -330.8 ps
+
+The shift-mode hold misses (199 endpoints at FF, 116 in ``u_regs``) come from
+the test clock mux. In test mode the register domain is clocked through the
+mux after the whole ``clk`` tree, about 530 ps at FF against 237 ps for the
+core flops, and the flow's SDC holds ``test_mode`` at 0, so no repair saw
+these paths. The mux input must be taken near the root of the tree, or shift
+added as a repair scenario; the four reset removal checks of shift mode also
+need their written exception. The func and bist misses are a ``scan_in`` path
+bound to the core period (-13.3 ps; -7.2 ps on internal ``clk`` paths), hold
+at FF of -8.6 ps, 18 slew violations of up to 22 ps on the ``scan_en`` tree,
+and hold at the macro inputs of bank 0, 2.2 ps short. Clock skew is 71 to
+100 ps, driven by clock gates of up to 3,400 flops. The clock tree database
+of R1 predates a flow-only false path from ``scan_en`` and ``scan_in`` to
+``reg_clk`` in ``flow/cts.tcl``, so the next run starts again at the tree.

@@ -12,11 +12,11 @@ below and the open items are listed in `signoff/pending`.
 
 ## Layout
 
-Placed layout of run P4 (no clock tree or routing yet): unit buffer row in the
-middle, correlation banks to the north, self-guided macros to the south,
-monitor keep-out at the southwest corner.
+Routed layout of run R1 (cells and fill in blue, macros in orange): unit
+buffer row in the middle, correlation banks to the north, self-guided macros
+to the south, the monitor keep-out empty at the southwest corner.
 
-![placed layout](runs/lre_place.png)
+![routed layout](runs/lre_route.png)
 
 ## Targets and results
 
@@ -33,7 +33,11 @@ monitor keep-out at the southwest corner.
 | static IR drop | <= 3% per rail | not run yet | |
 | setup after global route, all modes (flow SDC) | 941 ps | WNS -29.9 ps at SS (estimate) | R1 |
 | hold after global route | >= 0 | +4.6 ps at FF, +5.6 ps at SS (estimate) | R1 |
-| sign-off in func, bist, shift | SIGNOFF PASS | not run yet (detailed routing in progress) | |
+| routed timing, func, SS / FF (extracted) | 941 ps, hold >= 0 | setup -13.3 ps, hold -0.4 / -8.6 ps (estimate) | R1 |
+| routed timing, bist | 941 ps, hold >= 0 | setup -13.7 ps, hold -0.4 / -8.6 ps (estimate) | R1 |
+| routed timing, shift | 5 ns, hold >= 0 | setup +23.7 ps, hold -545.8 / -330.8 ps | R1 |
+| routing | no violation, M1 to M7 | 0 router markers, 0 unrouted nets, nothing on M8 and M9 | R1 |
+| sign-off in func, bist, shift | SIGNOFF PASS | whole run not made yet | |
 
 The cell count is well above the plan's estimate; the specification, section
 15, explains why, and it stays below the sign-off's size ceiling.
