@@ -159,3 +159,25 @@ and hold at the macro inputs of bank 0, 2.2 ps short. Clock skew is 71 to
 100 ps, driven by clock gates of up to 3,400 flops. The clock tree database
 of R1 predates a flow-only false path from ``scan_en`` and ``scan_in`` to
 ``reg_clk`` in ``flow/cts.tcl``, so the next run starts again at the tree.
+
+2.6 R1: sign-off timing
+-----------------------
+
+``signoff run signoff/lre.toml --only timing`` on the R1 database took 27
+minutes and gave SIGNOFF FAIL: parasitics, corners, exceptions and
+constrained pass, and slack, clocks, electrical and sdc fail::
+
+    fail setup/bist/SS: -0.014418 ns, scan_in[11] to u_regs.reg_rdata[27]/SI
+    fail hold/func/FF: -0.008621 ns, 77 of 29224 endpoints miss
+    fail hold/shift/SS: -0.49851 ns, 118 of 42770 endpoints miss
+    fail removal/shift/SS: -0.54559 ns, reg_rst_n to u_rst_reg.meta/RESETN
+    fail slew/func/TT: 154.58 ps (at most 60), 84 of 13499 clock pins over
+    fail port_skew/shift/SS/clk: 0.44137 ns (at most 0.25), u_rst_reg.meta
+    fail slew/func/FF: 18 pins over; worst .../SE 0.3417 ns (at most 0.32)
+    fail input_delay/func: scan_in[*]: no [[timing.port]] gives input_ns
+
+The next run must move the test clock mux input to the root of the tree (or
+balance the register domain to the core tree in test mode), split the large
+clock gates so their clock pins stay under 60 ps of slew, rebuffer the
+``scan_en`` tree, and give the scan ports no functional budget in func and
+bist (they are static there). Every item is in ``signoff/pending``.

@@ -37,7 +37,7 @@ to the south, the monitor keep-out empty at the southwest corner.
 | routed timing, bist | 941 ps, hold >= 0 | setup -13.7 ps, hold -0.4 / -8.6 ps (estimate) | R1 |
 | routed timing, shift | 5 ns, hold >= 0 | setup +23.7 ps, hold -545.8 / -330.8 ps | R1 |
 | routing | no violation, M1 to M7 | 0 router markers, 0 unrouted nets, nothing on M8 and M9 | R1 |
-| sign-off in func, bist, shift | SIGNOFF PASS | whole run not made yet | |
+| sign-off timing, every mode and corner | SIGNOFF PASS | FAIL: slack, clocks, electrical, sdc (see signoff/pending); whole run not made yet | R1 |
 
 The cell count is well above the plan's estimate; the specification, section
 15, explains why, and it stays below the sign-off's size ceiling.
