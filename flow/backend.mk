@@ -16,14 +16,20 @@ finish: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 # ----------------------------------------------------------------------------
 BACKEND_INPUTS := flow/config.mk flow/backend_config.mk flow/clock_report.tcl $(SDC_FILES)
 CTS_INPUTS     := $(BACKEND_INPUTS) flow/cts.tcl
+SHIFT_INPUTS   := $(BACKEND_INPUTS) flow/shift_repair.tcl
 ROUTE_INPUTS   := $(BACKEND_INPUTS) flow/route.tcl
 FINISH_INPUTS  := $(BACKEND_INPUTS) flow/finish.tcl
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/CTS.sha
-	$(OPENROAD) -log $(BUILD_DIR)/logs/4_cts.log flow/cts.tcl
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMPS)/CTS.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/4_1_cts.log flow/cts.tcl
+
+# The flow's SDC holds test_mode at 0, so shift mode gets a hold repair of
+# its own on the sign-off SDC of that mode.
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_1_cts.odb $(STAMPS)/SHIFT.sha
+	$(OPENROAD) -log $(BUILD_DIR)/logs/4_2_shift.log flow/shift_repair.tcl
 
 # route.tcl stops ahead of detailed routing, with its reasons, when global
 # routing overflows or setup is far off. It then leaves 5_1_grt.odb only.

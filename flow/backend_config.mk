@@ -18,6 +18,8 @@ export LIBS_FF         := $(call lib_set,L,FF) $(call lib_set,SL,FF) $(call lib_
 export CTS_WIRE_LAYER    := M5
 export CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS       := BUFx12f_ASAP7_75t_L
+# Clusters of 30 sinks within 30 um (run R2 trial) raised the skew at the
+# slow corner from 92 to 142 ps and the hold buffers from 7,600 to 13,600.
 export CTS_CLUSTER_SIZE  := 40
 export CTS_CLUSTER_UM    := 60
 export CTS_CLOCK_GATE    := ICGx3_ASAP7_75t_L
@@ -33,9 +35,16 @@ export MACRO_BUFFER_PS     := 15
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-export CTS_SETUP_MARGIN_PS := 0
-export HOLD_MARGIN_PS      := 5
-export GRT_SETUP_MARGIN_PS := 0
+# Run R1 closed to 0 and 5 ps in the flow and then missed setup by 14 ps and
+# hold by 9 ps on extracted parasitics, so both margins cover that.
+export CTS_SETUP_MARGIN_PS  := 10
+export HOLD_MARGIN_PS       := 15
+export GRT_SETUP_MARGIN_PS  := 15
+export SHIFT_HOLD_MARGIN_PS := 20
+
+# Liberty allows 320 ps. Repair aims lower, as the scan enable tree came out
+# at 342 ps on extracted parasitics at the fast corner.
+export MAX_SLEW_PS := 260
 
 # ----------------------------------------------------------------------------
 # Routing

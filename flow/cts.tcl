@@ -25,12 +25,11 @@ foreach lib $::env(LIBS_FF) {
 read_db $build/3_place.odb
 read_sdc flow/lre_flow.sdc
 
-# The crossing bound from clk to reg_clk would time scan_en and scan_in into
-# the register domain's scan flops at one core period, counted from the tree's
-# mean arrival: scan_en through its whole tree, and scan_in[15] from 470 ps
-# after an edge that comes 440 ps late. Neither path is used outside shift,
-# where reg_clk is muxed to clk, so the flow leaves them out.
-set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks reg_clk]
+# The crossing bound from clk to reg_clk would time scan_en into the register
+# domain's scan flops at one core period through its whole tree. Sign-off
+# holds scan_en by case analysis outside shift, where reg_clk is muxed to clk,
+# so the flow leaves this path out. scan_in stays timed, as sign-off times it.
+set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
@@ -80,6 +79,47 @@ foreach inst [$block getInsts] {
   }
 }
 puts "CTS: [dict size $macro_pins] macros taken off the clock for the build"
+
+# ----------------------------------------------------------------------------
+# Test clock input of the register clock mux
+# ----------------------------------------------------------------------------
+# In test mode the register domain runs on clk through the mux and then its
+# own tree. Left on the clk net, the mux input would be balanced as one more
+# sink, and the register domain would be clocked a whole tree late in shift.
+# The input is cut off for the build and tapped afterwards where the clk tree
+# arrives one register-tree delay ahead of the flops.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set test_clock_pin ""
+set stages [list [net_driver [$block findNet reg_clk_mux]]]
+while {[llength $stages] && $test_clock_pin eq ""} {
+  set inst [lindex $stages 0]
+  set stages [lrange $stages 1 end]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[$iterm getNet] eq $clock_net} {
+      set test_clock_pin $iterm
+      break
+    }
+    set driver [net_driver [$iterm getNet]]
+    if {$driver ne "" && [llength $stages] < 8} {
+      lappend stages $driver
+    }
+  }
+}
+if {$test_clock_pin eq ""} {
+  error "CTS: no input of the register clock mux is on clk"
+}
+$test_clock_pin disconnect
+puts "CTS: test clock input [[$test_clock_pin getInst] getName]/[[$test_clock_pin getMTerm] getName] taken off clk"
 
 # ----------------------------------------------------------------------------
 # Register tree
@@ -230,6 +270,42 @@ dict for {name entry} $macro_buffers {
   puts [format "CTS: %-34s from %-34s launch %6.1f ps, buffer stage %5.1f ps (FF)" \
     [string map {\\ {}} $name] [[lindex $tap 0] getName] [expr {$target + $lead}] $stage_delay]
 }
+
+# ----------------------------------------------------------------------------
+# Test clock tap
+# ----------------------------------------------------------------------------
+# The register tree's delay is read on reg_clk, which passes the same mux and
+# tree in function. The test clock leaves the clk tree that much, and one
+# buffer stage, ahead of the mean arrival at the core flops (fast corner).
+proc mean_latency {latencies clock corner} {
+  set values {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    lappend values [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return [mean $values]
+}
+
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set core_latency [mean_latency $latencies clk ff]
+set register_latency [mean_latency $latencies reg_clk ff]
+set target [expr {$core_latency - $register_latency - $::env(MACRO_BUFFER_PS)}]
+
+set mux_inst [$test_clock_pin getInst]
+lassign [$mux_inst getLocation] x y
+set x [expr {double($x) / $dbu}]
+set y [expr {double($y) / $dbu}]
+set buffer [odb::dbInst_create $block $buffer_master test_clkbuf]
+set net [odb::dbNet_create $block test_clk]
+$net setSigType CLOCK
+$buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+$buffer setPlacementStatus PLACED
+[$buffer findITerm Y] connect $net
+$test_clock_pin connect $net
+set tap [nearest_tap $taps $x $y $target]
+[$buffer findITerm A] connect [lindex $tap 0]
+puts [format "CTS: test clock from %s at %.1f ps, core flops %.1f ps, register tree %.1f ps (FF)" \
+  [[lindex $tap 0] getName] [lindex $tap 1] $core_latency $register_latency]
+
 global_connect
 estimate_parasitics -placement
 
@@ -238,7 +314,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
 read_sdc flow/lre_flow.sdc
-set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks reg_clk]
+set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 estimate_parasitics -placement
 
 set stage 4_cts_tree
@@ -257,6 +333,7 @@ report_checks -path_delay max -digits 1 -fields {slew cap fanout} > $reports/4_c
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+set_max_transition $::env(MAX_SLEW_PS) [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
@@ -299,4 +376,4 @@ puts $handle [format "slvt cells       %d (%.1f%%)" $slvt [expr {100.0 * $slvt /
 close $handle
 puts [exec cat $reports/4_cts_summary.txt]
 
-write_db $build/4_cts.odb
+write_db $build/4_1_cts.odb

@@ -27,12 +27,11 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc flow/lre_flow.sdc
 
-# The crossing bound from clk to reg_clk would time scan_en and scan_in into
-# the register domain's scan flops at one core period, counted from the tree's
-# mean arrival: scan_en through its whole tree, and scan_in[15] from 470 ps
-# after an edge that comes 440 ps late. Neither path is used outside shift,
-# where reg_clk is muxed to clk, so the flow leaves them out.
-set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks reg_clk]
+# The crossing bound from clk to reg_clk would time scan_en into the register
+# domain's scan flops at one core period through its whole tree. Sign-off
+# holds scan_en by case analysis outside shift, where reg_clk is muxed to clk,
+# so the flow leaves this path out. scan_in stays timed, as sign-off times it.
+set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 source $::env(SET_RC_TCL)
 
 foreach pattern [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R] {
@@ -101,6 +100,7 @@ report_slack "Global route"
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
+set_max_transition $::env(MAX_SLEW_PS) [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement
