@@ -56,6 +56,10 @@ export ABC_LOAD_FF         := 3.898
 export SITE                := asap7sc7p5t
 export CORE_UTILIZATION    := 0.52
 export CORE_ASPECT         := 1.25
+
+# Core outline fixed at RTL freeze: 52% at synthesis of the frozen RTL, run R1
+export CORE_WIDTH_UM       := 268.326
+export CORE_HEIGHT_UM      := 214.650
 export KEEPOUT_UM          := 30.0
 export KEEPOUT_HALO_UM     := 2.0
 export MACRO_HALO_UM       := 2.0

@@ -37,9 +37,16 @@ set site_w [um [$site getWidth]]
 set aspect $::env(CORE_ASPECT)
 set target $::env(CORE_UTILIZATION)
 
-set core_area [expr {($std_area + $macro_area) / $target}]
-set core_h [expr {round(sqrt($core_area / $aspect) / $row_h) * $row_h}]
-set core_w [expr {round($core_h * $aspect / $site_w) * $site_w}]
+# The outline is fixed from RTL freeze on. The sizing from the utilization
+# target stays for a change of outline, which the settings must then name.
+if {$::env(CORE_WIDTH_UM) ne "" && $::env(CORE_HEIGHT_UM) ne ""} {
+  set core_w $::env(CORE_WIDTH_UM)
+  set core_h $::env(CORE_HEIGHT_UM)
+} else {
+  set core_area [expr {($std_area + $macro_area) / $target}]
+  set core_h [expr {round(sqrt($core_area / $aspect) / $row_h) * $row_h}]
+  set core_w [expr {round($core_h * $aspect / $site_w) * $site_w}]
+}
 
 # Margins in the same ratio keep the die at the core's aspect
 set margin_y [expr {4 * $row_h}]

@@ -31,6 +31,15 @@ read_slang -D SYNTHESIS --ignore-assertions --compat=vcs --keep-hierarchy \
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays become flops word by word here. Left to synth, its memory
+# pass widens arrays such as u_sgr.dline and u_pack.sets into fewer, wider
+# words and names the flops after those, so that a flop can carry the name of
+# another RTL register and the sign-off's RTL comparison pairs them wrongly.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # ----------------------------------------------------------------------------
 # Hierarchy
 # ----------------------------------------------------------------------------
