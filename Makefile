@@ -17,7 +17,7 @@ SIGNOFF_OUT := build/signoff_runs
 IMAGE ?= runs/lre_place.png
 
 .PHONY: synth floorplan global-place place reports image ci-place early clean-lre \
-        ci test model-test corr-test bench fourstate scan-check FORCE
+        ci test model-test corr-test bench fourstate scan-check signoff handoff FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -137,6 +137,58 @@ ci: model-test corr-test bench fourstate
 	$(MAKE) ci-place early BUILD_DIR=$(CI_BUILD) GPL_TIMING_DRIVEN=0
 
 test: ci
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# A timing model for each mode and corner, each written in a session of its
+# own, the abstract LEF, and copies of the final GDS, netlist, SPEF, mode
+# SDCs and scan chain order.
+export LIBS_TT := $(call lib_set,L,TT) $(call lib_set,SL,TT) $(call lib_set,R,TT) $(MACRO_LIBS)
+HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF_VIEWS := $(foreach m,$(MODES),$(foreach c,ss tt ff,$(HANDOFF)/lre_top_$(m)_$(c).lib))
+HANDOFF_COPIES := $(addprefix $(HANDOFF)/,lre_top.gds lre_top.v lre_top.spef scan_chains.txt \
+                    lre_common.sdc lre_func.sdc lre_bist.sdc lre_shift.sdc)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_COPIES)
+
+$(HANDOFF)/lre_top_%.lib: $(BUILD_DIR)/6_final.odb flow/handoff.tcl $(SDC_FILES)
+	mkdir -p $(HANDOFF)
+	VIEW=$* $(OPENROAD) -log $(BUILD_DIR)/logs/handoff_$*.log flow/handoff.tcl
+
+$(HANDOFF)/lre_top.%: $(BUILD_DIR)/6_final.%
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/scan_chains.txt: $(BUILD_DIR)/6_final.odb
+	cp $(BUILD_DIR)/scan_chains.txt $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed block
+# ----------------------------------------------------------------------------
+# Rebuilds every stage that its inputs call for, then runs the sign-off
+# command and the project's own checks of the final layout and netlist. Every
+# check runs even when one before it fails, and the target fails with any.
+FINAL_LEFS := $(SC_LEFS) $(MACRO_LEFS)
+
+signoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+	@status=0; \
+	python3 scripts/power_sources.py --def $(BUILD_DIR)/6_final.def --out $(BUILD_DIR)/lre.power.toml \
+	  && cmp $(BUILD_DIR)/lre.power.toml signoff/lre.power.toml \
+	  || { echo "signoff: signoff/lre.power.toml differs from $(BUILD_DIR)/lre.power.toml"; status=1; }; \
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/6_final.def \
+	  --area $(BUILD_DIR)/reports/floorplan_area.txt --config flow/config.mk --lef $(FINAL_LEFS) || status=1; \
+	python3 scripts/check_scan.py --chains $(BUILD_DIR)/scan_chains.txt --netlist $(BUILD_DIR)/6_final.v || status=1; \
+	python3 scripts/check_cells.py $(BUILD_DIR)/6_final.v || status=1; \
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_final.v \
+	  --chains $(BUILD_DIR)/scan_chains.txt --build $(BUILD_DIR)/scan_sim_final || status=1; \
+	python3 scripts/fourstate_sim.py --build $(BUILD_DIR)/fourstate || status=1; \
+	signoff run signoff/lre.toml --out $(SIGNOFF_OUT)/lre || status=1; \
+	exit $$status
 
 clean-lre:
 	rm -rf $(BUILD_DIR)

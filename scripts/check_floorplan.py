@@ -11,6 +11,7 @@ ASPECT = 1.25
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 KEEPOUT_UM = 30.0
+KEEPOUT_LOWEST_LAYER = 6
 TOP_LAYER = "M7"
 LAYERS_ABOVE_TOP = ("M8", "M9", "Pad")
 MIN_CHANNEL_UM = 8.0
@@ -128,6 +129,22 @@ def read_def(path):
     design["pins"] = pins
     design["special_layers"] = set(re.findall(r"\+\s+(?:ROUTED|NEW|FIXED)\s+(\S+)", section(text, "SPECIALNETS")))
     design["special_layers"] |= set(re.findall(r"\n\s*NEW\s+(\S+)", section(text, "SPECIALNETS")))
+
+    # Signal wires and vias as (layer number, box), once routed
+    wires = []
+    route = re.compile(r"(?:ROUTED|NEW)\s+M(\d)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)"
+                       r"(?:\s+\(\s*(\S+)\s+(\S+)[^)]*\))?(?:\s+VIA(\d)(\d))?")
+    for match in route.finditer(section(text, "NETS")):
+        layer, x1, y1, x2, y2, via_low, via_high = match.groups()
+        x1, y1 = int(x1), int(y1)
+        x2 = x1 if x2 in (None, "*") else int(x2)
+        y2 = y1 if y2 in (None, "*") else int(y2)
+        box = tuple(v / units for v in (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        wires.append((int(layer), box))
+        if via_low:
+            wires.append((int(via_low), box))
+            wires.append((int(via_high), box))
+    design["wires"] = wires
     return design
 
 
@@ -209,6 +226,18 @@ def check(design, area, settings, sizes, blocks, failures, notes):
     # Routing layers
     for layer in sorted(design["special_layers"] & set(LAYERS_ABOVE_TOP)):
         failures.append("supply shapes on %s, above %s" % (layer, TOP_LAYER))
+    top = int(TOP_LAYER[1:])
+    above = sorted({layer for layer, _ in design["wires"] if layer > top})
+    for layer in above:
+        failures.append("signal wires on M%d, above %s" % (layer, TOP_LAYER))
+    crossing = [(layer, box) for layer, box in design["wires"]
+                if layer < KEEPOUT_LOWEST_LAYER and overlaps(box, keepout)]
+    if crossing:
+        layer, box = crossing[0]
+        failures.append("%d signal wires or vias below M%d in the keep-out, first on M%d at (%.3f, %.3f)" % (
+            len(crossing), KEEPOUT_LOWEST_LAYER, layer, box[0], box[1]))
+    if design["wires"]:
+        notes.append("%d routed segments and vias read" % len(design["wires"]))
 
     # Macros: pins on the west edge at R0 (N), so R0 or MY (FN), each facing a channel
     macros = [c for c in placed if c["master"] in blocks]

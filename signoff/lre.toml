@@ -2,7 +2,7 @@
 # lre.toml : sign-off configuration of the lre level
 # ----------------------------------------------------------------------------
 
-include = "signoff/lre.limits.toml"
+include = ["signoff/lre.limits.toml", "signoff/lre.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -26,6 +26,19 @@ sdc  = ["constraints/lre_bist.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/lre_shift.sdc"]
+
+# ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# The specification budgets the scan pins only in shift. Outside shift
+# scan_en is held at 0, scan_in reaches only deselected scan inputs and
+# scan_out carries no data, and the SDC gives them the result budget.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
 
 # ============================================================================
 # Macros
@@ -89,6 +102,13 @@ reason = "held data of the register handshake, loaded on the synchronized reques
 scheme = "synchroniser"
 from   = ["bist_start"]
 reason = "asynchronous BIST start pin"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_regs.*"]
+to     = ["scan_out*"]
+modes  = ["func", "bist"]
+reason = "chains that end in the register domain are read only in shift, where test_mode clocks both domains from clk"
 
 [[crossing]]
 scheme = "static"
