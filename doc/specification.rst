@@ -557,6 +557,12 @@ and no lockup latch is needed. ``SDFHx1`` has only an inverted output, so
 the chains invert between some flops; the chain order view states the
 polarity of each.
 
+The test clock of the register domain is taken from the ``clk`` tree ahead
+of its leaves, where the tree arrives one register-tree delay before the
+core flops, so that both domains are clocked within about 30 ps of each
+other in shift. No chain starts or ends on a register-domain flop, because
+``scan_in`` and ``scan_out`` are timed on ``clk`` outside shift.
+
 12.2 Clock gating
 -----------------
 
@@ -615,10 +621,17 @@ on the north edge. The south edge has no pins.
 ---------------
 
 M1 and M2 carry the cell rails and M5 and M6 the straps. M7 straps are the
-block's supply pins, on which the chip's M8 grid lands. Each macro is joined
+block's supply pins, on which the chip's M8 grid lands. Each rail has an M7
+strap 1.088 um wide every 5.4 um, because its current runs up to 20 um along
+the strap to the nearest chip strap. At 0.544 um every 10.8 um the M7 spans
+alone dropped 26 to 29 mV in the correlation band (run R1), above the 21 mV
+that 3% allows. Each macro is joined
 by an M5 grid over its M4 supply pins. Signals use M1 to M7. IR drop is
-judged with feed points where the chip's M8 straps, assumed at a 40 um pitch,
-cross the block's M7 straps. The specification's limit is 3% on each rail.
+judged with feed points where the chip's M8 straps cross the block's M7
+straps. The M8 straps of each rail are assumed 40 um apart, with the two rails
+interleaved 20 um apart (VDD at y = 20, 60, 100 um and so on, VSS at y = 40,
+80, 120 um and so on), which gives 250 feed points a rail. The
+specification's limit is 3% on each rail.
 
 14 Timing budgets
 =================
@@ -686,4 +699,18 @@ At 52% and 1.25:1 the core is 268.326 x 214.650 um (57,596 um2) and the die
 271.026 x 216.810 um, with the core 1.35 um inside the die at the west and
 east edges and 1.08 um at the north and south edges.
 After placement with scan flops, port buffers and repair the cells fill 55%
-of the core. The outline is fixed at RTL freeze.
+of the core.
+
+The outline above is fixed from RTL freeze on (section 15.3). The flow
+settings name the core width and height, so a later netlist keeps it. The
+synthesis that maps register arrays word by word (run P5) takes 14,932 um2
+of standard cells, 1.1% more, which puts the utilization at synthesis at
+52.26%.
+
+15.3 RTL freeze
+---------------
+
+The RTL is frozen at commit 4a88c33, the last commit that changed ``rtl/``
+or ``macros/``. Every layout run from R1 on uses that RTL. From here on an RTL
+change needs a reason from a report, a review or a failing test, and gets the
+same design review as the plan.

@@ -24,9 +24,16 @@ R1   smaller pipe   global route,      -29.9      -1,856.0   --        --       
                     repaired
 R1   smaller pipe   detailed route,    -13.3      -41.0      -13.7     -41.4     -8.6       0         0          139,889
                     GDS
+R2   smaller pipe   clock tree, 30     -79.7      -4,681.5   --        --        -69.2      --        --         144,129
+                    sink clusters
+                    (stopped)
+R2   smaller pipe   clock tree and     -75.4      -1,753.8   --        --        -9.5       --        --         145,007
+                    shift repair
+R2   smaller pipe   global route,      -172.0     -2,011.5   --        --        14.7       0         --         154,697
+                    repaired (stopped)
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
-The R1 rows are timed with the flow's merged SDC, which holds every mode's
+The R1 and R2 rows are timed with the flow's merged SDC, which holds every mode's
 paths to the core period, so their func columns stand for all modes; their
 hold is at the fast corner with the built clock tree. The last R1 row is
 timed by mode with extracted parasitics; its shift mode misses hold by
@@ -181,3 +188,95 @@ balance the register domain to the core tree in test mode), split the large
 clock gates so their clock pins stay under 60 ps of slew, rebuffer the
 ``scan_en`` tree, and give the scan ports no functional budget in func and
 bist (they are static there). Every item is in ``signoff/pending``.
+
+2.7 R1: whole sign-off run
+--------------------------
+
+``signoff run signoff/lre.toml`` on the R1 database ran every check in all
+three modes at SS, TT and FF and took 41 minutes. The verdict
+was SIGNOFF FAIL. Twenty-one checks passed, among them bench, coverage,
+mutants, gatesim (both netlists, four starts each), equiv, size, structure,
+placement, macros, grid, drc, lvs, power, parasitics, corners, exceptions and
+constrained. The failures and open items were::
+
+    FAIL  rtl          65 of 102 outputs differ from the RTL
+    FAIL  crossings    u_regs.addr_q[5] (reg_clk) to scan_out[13] (clk), no entry
+    FAIL  ir           drop/VSS: 4.861 % (at most 3), 34 mV at u_corr.g_bank[5]
+    ERROR record       runs/signoff.csv has no row for lre
+    OPEN  slack, clocks, electrical, sdc   (as in section 2.6)
+    figures: power_mw=190.61 ir_drop_mv=34.0 clock_slew_ps=154.6
+
+The ``rtl`` failure is one of naming, not of function: ``equiv`` proved the
+final netlist equal to the synthesized one, and the bench passed on both.
+Yosys's ``opt_mem_widen`` inside ``synth`` merged the words of 30 register
+arrays into wider words and named the flops after those, so that the final
+flop ``u_sgr.dline[1][0]`` holds RTL ``dline[4][0]`` and the comparison pairs
+it with RTL ``dline[1][0]``. Through ``u_sgr.lane_cnt``, which feeds the
+enable of the self-guided pipe's clock gate, the wrong pairs reach most of the
+design. The synthesis script now maps register arrays to flops word by word
+before ``synth`` runs; with it every flop of the synthesized netlist carries
+the name of an RTL register of the same function.
+
+The VSS drop sits over the correlation band. Summing current times
+resistance along one M7 strap (``ir/VSS.current.csv``) from the feed point at
+y = 160 um to the middle of the span gives 26 to 29 mV of the 34 mV, so the
+M7 straps, 0.544 um wide every 10.8 um, are the weak layer. They are now
+1.088 um wide every 5.4 um. The macros also carry their Liberty power (5.9 mW
+for each register file, 3.0 mW for each unit buffer macro) besides the
+specification's figures, so macro power is 153 of the 190 mW.
+
+The crossing comes from two chains that end on register-domain flops; their
+``scan_out`` pins are read only in shift, and the pair is now listed as a
+crossing of scheme ``other`` for func and bist. The scan port budgets of func
+and bist are now given in the configuration. None of these changes has been
+run through sign-off yet.
+
+2.8 R2: test clock tap, shift repair and margins
+------------------------------------------------
+
+R2 starts again at the clock tree from the P4 database. The test clock input
+of the register clock mux is taken off ``clk`` while the tree is built and
+then hung on the free tree where it arrives one register-tree delay ahead of
+the core flops. A new stage (``flow/shift_repair.tcl``) reads the shift SDC,
+measures the register domain against the core flops, moves the tap by that
+offset and repairs hold in shift. Repair margins follow section 2.7 (setup 10
+and 15 ps, hold 15 ps, slew 260 ps), and ``scan_in`` into ``reg_clk`` is no
+longer left out of the flow's timing.
+
+A first tree with clusters of 30 sinks within 30 um, meant to shorten the
+leaf wires behind the clock-pin slew misses, raised the skew at SS from 92
+to 142 ps and the hold buffers from 7,600 to 13,600, so it was stopped and
+the R1 clusters kept. The leaf nets behind the 84 slow clock pins of R1 are
+not the widest ones (``clknet_leaf_33_u_sgr.gclk`` spans 50 um), so their slew
+comes from the routed wire, and a fix belongs after routing.
+
+The register domain in shift, from the stage's own report (ps)::
+
+    domain corner   sinks       min      mean       max
+    core   ff       13378     222.9     259.8     304.4
+    reg    ff         121     285.0     288.5     293.6
+    reg    ss         121     458.7     462.6     469.4   (core ss mean 405.9)
+    shift before repair    ss  hold WNS   -143.6 ps
+    shift after repair     ss  hold WNS    -47.8 ps
+
+That is 29 ps behind the core flops at FF, against about 300 ps in R1. The
+first tap overshot by 36 ps and the second pass took back only 7 ps, since
+the wire from a farther tap eats most of the gain. The misses left in shift
+are the removal checks of the reset synchronizers, which hold repair did not
+close within its margin.
+
+Global routing had no overflow, but setup stayed at -172 ps, so the route
+stage stopped before detailed routing, as set. The two worst paths are
+``scan_in[15]`` and ``scan_in[11]`` into register-domain scan flops, bound to
+one core period counted from the core clock's mean arrival::
+
+    470.0  976.8 v input external delay
+     ...   hold47262, hold38468, hold47263, input23423, hold47264, ...
+    1149.9 v u_regs.wdata_q[26]$_DFF_P_/SI        -226.3 slack (placement RC)
+
+Hold buffers from the func and the shift repair sit on the same path, so the
+bound cannot be met. The chains now never start or end on a register-domain
+flop (``flow/scan_chains.tcl``), which removes these paths and the
+``scan_out`` crossing of section 2.7. The core paths were about -65 ps with
+placement parasitics. The 15 ps hold margin took 14,615 hold buffers at the
+tree against 7,569 at 5 ps in R1, and the cells grew to 154,697 (59%).

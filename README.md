@@ -20,28 +20,35 @@ to the south, the monitor keep-out empty at the southwest corner.
 
 ## Targets and results
 
+The table gives each target against the best measured figure and the run
+that made it. Routed figures come from the whole sign-off run on the R1
+database (SIGNOFF FAIL, `runs/runs.rst` section 2.7). Every timing, power and
+IR figure rests on the typical-only SRAM views and is an estimate.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, func | 941 ps | WNS -5.2 ps after placement (estimate, ideal clock) | P4 |
-| core clock, bist mode | 941 ps | WNS -2.7 ps after placement (estimate, ideal clock) | P4 |
-| throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles | bench `workload` on RTL |
-| BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles | bench on RTL |
-| standard cells (estimate) | about 50,000 | 125,671 at synthesis, 129,433 placed | P4 |
-| outline | 1.25:1, 52% at synthesis | core 268.326 x 214.650 um, 51.97% | P3 |
-| SLVT share | <= 35% of cells | 0.5% | P4 |
-| scan chains | 16, lengths within 10% | 16 chains of 843 to 844 flops, shift simulation passes | P4 |
-| static IR drop | <= 3% per rail | not run yet | |
-| setup after global route, all modes (flow SDC) | 941 ps | WNS -29.9 ps at SS (estimate) | R1 |
-| hold after global route | >= 0 | +4.6 ps at FF, +5.6 ps at SS (estimate) | R1 |
-| routed timing, func, SS / FF (extracted) | 941 ps, hold >= 0 | setup -13.3 ps, hold -0.4 / -8.6 ps (estimate) | R1 |
-| routed timing, bist | 941 ps, hold >= 0 | setup -13.7 ps, hold -0.4 / -8.6 ps (estimate) | R1 |
-| routed timing, shift | 5 ns, hold >= 0 | setup +23.7 ps, hold -545.8 / -330.8 ps | R1 |
-| routing | no violation, M1 to M7 | 0 router markers, 0 unrouted nets, nothing on M8 and M9 | R1 |
-| sign-off timing, every mode and corner | SIGNOFF PASS | FAIL: slack, clocks, electrical, sdc (see signoff/pending); whole run not made yet | R1 |
+| core clock, func, SS 0.63 V 100 C, extracted | 941 ps, setup slack >= 0 | -14.4 ps (12 endpoints, `scan_in` into register-domain scan flops) | R1 sign-off |
+| core clock, bist | 941 ps | -14.4 ps, same paths | R1 sign-off |
+| hold, func and bist | >= 0 at SS, TT and FF | -0.4 / -3.5 / -8.6 ps (scan chain links) | R1 sign-off |
+| scan shift at 200 MHz | setup and hold >= 0 | hold -498.5 ps, removal -545.6 ps (test clock after the clk tree); -47.8 ps after the tap fix, placement parasitics | R1 sign-off; R2 after the tree |
+| clock-pin slew at TT | <= 60 ps | 154.6 ps on 84 pins | R1 sign-off |
+| throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles | bench `workload`; gatesim passes on both R1 netlists |
+| BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles | bench; gatesim passes on both R1 netlists |
+| static IR drop | <= 3% per rail | VSS 4.86% (34 mV), VDD 2.9%, at 190.6 mW | R1 sign-off |
+| SLVT share | <= 35% of cells | 3.8% | R1 final netlist |
+| scan chains | 16, lengths within 10% | 16 chains of 843 to 844 flops | R1 |
+| standard cells (estimate) | about 50,000 | 124,920 at synthesis, 139,889 routed | R1 sign-off |
+| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | core 268.326 x 214.650 um, die 271.026 x 216.810 um; 51.97% (R1), 52.26% (P5) | R1, P5 |
+| routing | no violation, signals on M1 to M7 | 0 router markers, DRC and LVS checks pass | R1 sign-off |
+| netlist against RTL | proved equal | equiv passes; rtl fails on register names (fix in synthesis, not yet rerun) | R1 sign-off |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL: rtl, crossings, ir, record; open: slack, clocks, electrical, sdc | R1 sign-off |
 
-The cell count is well above the plan's estimate; the specification, section
-15, explains why, and it stays below the sign-off's size ceiling.
-Figures that rest on the typical-only SRAM views are estimates.
+The RTL is frozen at commit 4a88c33 (specification, section 15.3). The cell
+count is well above the plan's estimate; section 15.1 explains why, and it
+stays below the sign-off's size ceiling. Run R2 (new test clock tap and shift
+repair) stopped at global route, and the fixes that followed it, with those
+of the R1 sign-off, have been run only up to placement (P5). The open items
+and their figures are in `signoff/pending`.
 
 ## Tools
 
@@ -70,9 +77,11 @@ floorplan check.
 | `make place` | `3_place.odb`, `3_place.v`, scan chain order, timing by mode |
 | `make scan-check` | chain balance and tracing, Vt share, shift simulation |
 | `make image` | `runs/lre_place.png` |
-| `make cts` | `4_cts.odb`, clock arrival and skew per corner |
+| `make cts` | `4_1_cts.odb` after the tree, `4_cts.odb` after shift-mode repair, clock arrival and skew per corner |
 | `make route` | `5_1_grt.odb` after global routing and repair, `5_route.odb` after detailed routing |
 | `make finish` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.gds`, timing per mode and corner |
+| `make handoff` | `build/lre/handoff`: timing model per mode and corner, abstract LEF, GDS, netlist, SPEF, SDC, chain order |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/lre.toml` and the project's own checks of the final layout |
 
 Each stage reruns when the content of its inputs changes. `build/` may be a
 link to a cache folder.
