@@ -173,6 +173,42 @@ proc scan_is_sync_first {inst} {
   return [regexp {(^|\.)meta($|[$\[])} [lindex [split $name .] end]]
 }
 
+# Nor does a register-domain flop start or end a chain. scan_in and scan_out
+# are timed on clk outside shift, so such an end would be a crossing at a
+# port. The flop swaps with the nearest core flop further in.
+proc scan_is_register_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[$net getName] eq "reg_clk_mux"} {
+    return 1
+  }
+  set driver [scan_driver $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set gate_clock [[$driver getInst] findITerm CLK]
+  return [expr {$gate_clock ne "NULL" && [$gate_clock getNet] ne "NULL" \
+    && [[$gate_clock getNet] getName] eq "reg_clk_mux"}]
+}
+
+proc scan_swap_end {order index step} {
+  set other $index
+  while {$other >= 0 && $other < [llength $order]} {
+    set inst [lindex $order $other]
+    if {![scan_is_register_domain $inst] && !($step < 0 && [scan_is_sync_first $inst])} break
+    incr other $step
+  }
+  if {$other < 0 || $other >= [llength $order]} {
+    error "scan_chains: no core flop can end the chain"
+  }
+  set moved [lindex $order $other]
+  lset order $other [lindex $order $index]
+  lset order $index $moved
+  return $order
+}
+
 set order_of {}
 for {set strip 0} {$strip < $scan_chains} {incr strip} {
   set chain [lindex $pin_keys $strip 0]
@@ -195,6 +231,8 @@ for {set strip 0} {$strip < $scan_chains} {incr strip} {
     lset order $other [lindex $order $last]
     lset order $last $moved
   }
+  set order [scan_swap_end $order 0 1]
+  set order [scan_swap_end $order $last -1]
   dict set order_of $chain $order
 }
 

@@ -31,6 +31,9 @@ R2   smaller pipe   clock tree and     -75.4      -1,753.8   --        --       
                     shift repair
 R2   smaller pipe   global route,      -172.0     -2,011.5   --        --        14.7       0         --         154,697
                     repaired (stopped)
+P5   frozen RTL     detailed place,    0.7        0.0        3.4       0.0       11.8       --        --         131,004
+                    new synthesis,
+                    grid and chains
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
 The R1 and R2 rows are timed with the flow's merged SDC, which holds every mode's
@@ -280,3 +283,28 @@ flop (``flow/scan_chains.tcl``), which removes these paths and the
 ``scan_out`` crossing of section 2.7. The core paths were about -65 ps with
 placement parasitics. The 15 ps hold margin took 14,615 hold buffers at the
 tree against 7,569 at 5 ps in R1, and the cells grew to 154,697 (59%).
+
+2.9 P5: synthesis, grid and chain ends after the R1 sign-off
+------------------------------------------------------------
+
+P5 takes the changes that followed sections 2.7 and 2.8 through placement,
+on the frozen RTL and the fixed outline: register arrays mapped word by word
+before ``synth``, M7 straps 1.088 um wide every 5.4 um, and chains that start
+and end on core flops. Synthesis gave 126,523 standard cells and 14,932 um2
+(R1 netlist: 124,920 and 14,765 um2), 52.26% of the fixed core with the
+macros. The grid was built with no warning and gives 50 M7 straps a rail and
+250 feed points a rail (``signoff/lre.power.toml``, regenerated). Placement
+timing at SS with ideal clocks::
+
+    func   worst slack max 0.7 ps    tns 0.0   worst slack min 11.8 ps
+    bist   worst slack max 3.4 ps    tns 0.0
+    Placement: 131004 standard cells, 813 SLVT (0.6%)
+
+The own checks on the placed netlist pass: 16 chains of 841 to 842 flops
+(13,468 scan flops), every chain traced, 27 clock gates with the test enable
+on ``scan_en``, and the shift simulation of every chain compares 14,516
+bits with none wrong. The chain ends are now ``u_regs.core_ack``,
+``u_sync_reg_rst.q`` and ``u_regs.core_rdata[19]`` where R1 had
+``u_regs.addr_q[5]`` and ``u_regs.wdata_q[10]``. P5 was not taken through the
+clock tree, so its IR drop, clock and sign-off figures are still to come;
+the next run starts from this placement in the main build folder.

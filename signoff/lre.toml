@@ -104,13 +104,6 @@ from   = ["bist_start"]
 reason = "asynchronous BIST start pin"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_regs.*"]
-to     = ["scan_out*"]
-modes  = ["func", "bist"]
-reason = "chains that end in the register domain are read only in shift, where test_mode clocks both domains from clk"
-
-[[crossing]]
 scheme = "static"
 from   = ["bist_en", "test_mode"]
 reason = "mode pins that change only while the block is idle or in reset"
