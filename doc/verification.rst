@@ -284,7 +284,28 @@ the 11 branches not reached are the arithmetic corners
 listed in section 6. The other two are case defaults that no state or slot
 code reaches (``lre_wiener``, lines 114 and 1135).
 
-6 Not tested
+6 Netlist checks
+================
+
+The whole sign-off run on the routed R1 database passed its gate-level
+simulations: every bench run on the synthesized and on the final netlist,
+from three random starts and from all ones. The project's own scripts gave
+the following on the R1 final netlist and on the P5 placement.
+
+========================== ============================== ==============================
+check                      R1 final netlist               P5 placed netlist
+========================== ============================== ==============================
+scan shift simulation      0 of 14,553 bits wrong         0 of 14,516 bits wrong
+chains                     16, of 843 to 844 flops        16, of 841 to 842 flops
+clock-gate test enables    27 of 27 on ``scan_en``        27 of 27 on ``scan_en``
+SLVT share                 3.8%                           0.6%
+========================== ============================== ==============================
+
+The sign-off's ``rtl`` comparison failed on R1 because synthesis had renamed
+the flops of widened register arrays (runs, section 2.7); ``equiv`` passed.
+It has not been rerun since the synthesis change.
+
+7 Not tested
 ============
 
 The following are not exercised by the testbench:
