@@ -209,6 +209,23 @@ constrained. The failures and open items were::
     OPEN  slack, clocks, electrical, sdc   (as in section 2.6)
     figures: power_mw=190.61 ir_drop_mv=34.0 clock_slew_ps=154.6
 
+The worst slacks of the run by mode and corner are given in the table
+below (ps; the macro arcs are typical-only, so these are estimates).
+
+====== ====== ========== ========== ==========
+mode   corner setup      hold       removal
+====== ====== ========== ========== ==========
+func   SS     -14.4      -0.4       --
+func   TT     88.8       -3.5       --
+func   FF     146.4      -8.6       --
+bist   SS     -14.4      -0.4       --
+bist   TT     88.8       -3.5       --
+bist   FF     146.4      -8.6       --
+shift  SS     24.2       -498.5     -545.6
+shift  TT     542.6      -370.6     -409.7
+shift  FF     815.4      -306.9     -331.7
+====== ====== ========== ========== ==========
+
 The ``rtl`` failure is one of naming, not of function: ``equiv`` proved the
 final netlist equal to the synthesized one, and the bench passed on both.
 Yosys's ``opt_mem_widen`` inside ``synth`` merged the words of 30 register
