@@ -34,6 +34,8 @@ R2   smaller pipe   global route,      -172.0     -2,011.5   --        --       
 P5   frozen RTL     detailed place,    0.7        0.0        3.4       0.0       11.8       --        --         131,004
                     new synthesis,
                     grid and chains
+R3   frozen RTL     clock tree and     -49.7      -5,456.4   --        --        -42.8      --        --         146,035
+                    shift repair
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
 The R1 and R2 rows are timed with the flow's merged SDC, which holds every mode's
@@ -325,3 +327,26 @@ bits with none wrong. The chain ends are now ``u_regs.core_ack``,
 ``u_regs.addr_q[5]`` and ``u_regs.wdata_q[10]``. P5 was not taken through the
 clock tree, so its IR drop, clock and sign-off figures are still to come;
 the next run starts from this placement in the main build folder.
+
+2.10 R3: clock tree on the P5 placement
+---------------------------------------
+
+R3 continues from the P5 placement in the main build folder with the flow
+of R2. The tree has 13,351 register sinks and a skew of 125 ps at SS and
+100 ps at FF (R1: 92 and 76 ps). Hold repair at the tree inserted 9,693
+buffers and left -42.8 ps at FF with the 15 ps margin; setup after repair is
+-49.7 ps at SS (placement parasitics, merged flow SDC).
+
+The second pass of the test clock tap now lands the register domain on the
+core flops in shift, and hold repair in shift closes at SS::
+
+    reg    ff   298.5 ps mean after the tree   (core 232.8 ps)
+    Test clock tap moved from 184.9 to 113.8 ps (FF) to take back 65.7 ps
+    reg    ff   237.9 ps mean after the second pass   (core 233.3 ps)
+    shift after repair     ss  setup WNS   16.9 ps   hold WNS   11.0 ps
+    shift after repair     ff  setup WNS  169.7 ps   hold WNS   -8.9 ps
+
+Against R1 (hold -498.5 ps and removal -545.6 ps in shift at SS) the shift
+mode is now within 9 ps before routing. Global routing of R3 was started at
+the end of this session and had not been judged when the records were
+written.
