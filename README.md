@@ -30,7 +30,7 @@ IR figure rests on the typical-only SRAM views and is an estimate.
 | core clock, func, SS 0.63 V 100 C, extracted | 941 ps, setup slack >= 0 | -14.4 ps (12 endpoints, `scan_in` into register-domain scan flops) | R1 sign-off |
 | core clock, bist | 941 ps | -14.4 ps, same paths | R1 sign-off |
 | hold, func and bist | >= 0 at SS, TT and FF | -0.4 / -3.5 / -8.6 ps (scan chain links) | R1 sign-off |
-| scan shift at 200 MHz | setup and hold >= 0 | hold -498.5 ps, removal -545.6 ps (test clock after the clk tree); -47.8 ps after the tap fix, placement parasitics | R1 sign-off; R2 after the tree |
+| scan shift at 200 MHz | setup and hold >= 0 | hold -498.5 ps, removal -545.6 ps (test clock after the clk tree); after the tap fix +11.0 ps at SS and -8.9 ps at FF, placement parasitics | R1 sign-off; R3 after the tree |
 | clock-pin slew at TT | <= 60 ps | 154.6 ps on 84 pins | R1 sign-off |
 | throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles | bench `workload`; gatesim passes on both R1 netlists |
 | BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles | bench; gatesim passes on both R1 netlists |
@@ -46,9 +46,11 @@ IR figure rests on the typical-only SRAM views and is an estimate.
 The RTL is frozen at commit 4a88c33 (specification, section 15.3). The cell
 count is well above the plan's estimate; section 15.1 explains why, and it
 stays below the sign-off's size ceiling. Run R2 (new test clock tap and shift
-repair) stopped at global route, and the fixes that followed it, with those
-of the R1 sign-off, have been run only up to placement (P5). The open items
-and their figures are in `signoff/pending`.
+repair) stopped at global route on two `scan_in` paths. The fixes that
+followed it and the R1 sign-off (synthesis that keeps register names, doubled
+M7 straps, chain ends on core flops) were placed in P5 and taken through the
+clock tree in R3, which has not been routed yet. The open items and their
+figures are in `signoff/pending`.
 
 ## Tools
 
