@@ -36,6 +36,8 @@ P5   frozen RTL     detailed place,    0.7        0.0        3.4       0.0      
                     grid and chains
 R3   frozen RTL     clock tree and     -49.7      -5,456.4   --        --        -42.8      --        --         146,035
                     shift repair
+R3   frozen RTL     global route,      -31.2      -1,879.2   --        --        13.8       0         --         159,109
+                    repaired (stopped)
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
 The R1 and R2 rows are timed with the flow's merged SDC, which holds every mode's
@@ -347,6 +349,18 @@ core flops in shift, and hold repair in shift closes at SS::
     shift after repair     ff  setup WNS  169.7 ps   hold WNS   -8.9 ps
 
 Against R1 (hold -498.5 ps and removal -545.6 ps in shift at SS) the shift
-mode is now within 9 ps before routing. Global routing of R3 was started at
-the end of this session and had not been judged when the records were
-written.
+mode is now within 9 ps before routing.
+
+Global routing left no overflow. After repair on global-route parasitics::
+
+    ss   setup WNS    -31.2 ps   TNS    -1879.2 ps   hold WNS     23.4 ps
+    ff   setup WNS    201.9 ps   TNS        0.0 ps   hold WNS     13.8 ps
+    overflow markers 0
+    Design area 34025 um^2 59% utilization.
+    route: setup WNS -31.2 ps at global route, detailed routing not started
+
+The ``scan_in`` paths of R2 are gone; the worst paths are now in the
+correlation lanes (``u_corr.g_lane[5].u_lane.product[19]``, -38.7 ps before
+hold repair). Setup is 1.2 ps short of the -30 ps at which the stage starts
+detailed routing, so R3 stopped there. The cells grew to 159,109 (59%),
+mostly hold buffers of the 15 ps margin, which lengthen the lane paths.

@@ -49,7 +49,8 @@ stays below the sign-off's size ceiling. Run R2 (new test clock tap and shift
 repair) stopped at global route on two `scan_in` paths. The fixes that
 followed it and the R1 sign-off (synthesis that keeps register names, doubled
 M7 straps, chain ends on core flops) were placed in P5 and taken through the
-clock tree in R3, which has not been routed yet. The open items and their
+clock tree and global route in R3 (setup -31.2 ps, no overflow), which
+stopped before detailed routing. The open items and their
 figures are in `signoff/pending`.
 
 ## Tools
