@@ -47,6 +47,7 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/DROUTE.sha
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(STAMPS)/ECO.sha
 	ECO_STEP=shift $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_shift.log flow/eco.tcl
 	ECO_STEP=func $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_func.log flow/eco.tcl
+	ECO_STEP=route $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_route.log flow/eco.tcl
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_eco.odb $(STAMPS)/FINISH.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/6_finish.log flow/finish.tcl

@@ -7,14 +7,39 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $::env(NUM_THREADS)
 
-# ----------------------------------------------------------------------------
-# Views at the slow and fast corners
-# ----------------------------------------------------------------------------
+# The ECO runs in three sessions. A second SDC cannot be read over port
+# delays that count from the tree, so the first session repairs hold in
+# shift and the second func and bist, ending with a global route of every
+# changed net. The detailed route has a session of its own because its
+# memory peak, with the timing views of two corners beside it, would not fit
+# the machine.
+set step $::env(ECO_STEP)
+
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+if {$step eq "route"} {
+  read_db $build/5_eco_grt.odb
+  read_guides $build/5_eco.guide
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_ROUTING_LAYERS)
+  set_thread_count $::env(DETAILED_ROUTE_THREADS)
+  detailed_route -output_drc $reports/5_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_ITERS) -verbose 1
+  check_antennas -report_file $reports/5_eco_antennas.rpt
+  write_db $build/5_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Views at the slow and fast corners
+# ----------------------------------------------------------------------------
 define_corners ss ff
 foreach lib $::env(LIBS_SS) {
   read_liberty -corner ss $lib
@@ -23,11 +48,6 @@ foreach lib $::env(LIBS_FF) {
   read_liberty -corner ff $lib
 }
 
-# The ECO runs in two sessions, since a second SDC cannot be read over port
-# delays that count from the tree. The first repairs hold in shift and
-# writes 5_eco_shift.odb, the second repairs func and bist, routes every
-# changed net again and writes 5_eco.odb.
-set step $::env(ECO_STEP)
 if {$step eq "shift"} {
   read_db $build/5_route.odb
 } else {
@@ -161,7 +181,7 @@ foreach inst [$block getInsts] {
     dict set touched $name 1
   }
 }
-set rerouted 0
+set unrouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
@@ -174,13 +194,16 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$changed && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  if {$changed && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    set wire NULL
   }
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr rerouted
+  if {$wire eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted $net
   }
 }
+set rerouted [llength $unrouted]
 puts "ECO $step: [dict size $touched] cells new, resized or moved, $rerouted nets to route again"
 lappend summary [format "%-18s cells new, resized or moved %d, nets rerouted %d" \
   "$step" [dict size $touched] $rerouted]
@@ -196,14 +219,25 @@ if {$step eq "shift"} {
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
+# The global router routes again only the nets that changed in this
+# session. Nets that the shift session cut are marked for it by taking one
+# pin off and back on.
+foreach net $unrouted {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    $bterm disconnect
+    $bterm connect $net
+  }
+}
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-set_thread_count $::env(DETAILED_ROUTE_THREADS)
-detailed_route -output_drc $reports/5_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERS) -verbose 1
-check_antennas -report_file $reports/5_eco_antennas.rpt
+write_guides $build/5_eco.guide
 
 set handle [open $reports/5_eco_summary.txt a]
 puts $handle [join $summary \n]
 close $handle
 
-write_db $build/5_eco.odb
+write_db $build/5_eco_grt.odb
