@@ -42,9 +42,16 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/ROUTE.sha
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/DROUTE.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_detail_route.log flow/detail_route.tcl
 
-# Sizing, threshold swaps and buffers for the last misses on extracted
-# parasitics, then the changed nets are routed again.
+# Threshold swaps on extracted parasitics, which leave the routing valid.
+# The rerouting ECO (hold in shift, then sizing, buffers and swaps in func
+# and bist, with the changed nets routed again) stays available as
+# eco-reroute: its detailed route of run R4 did not converge (runs record).
 $(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(STAMPS)/ECO.sha
+	ECO_STEP=swap $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_swap.log flow/eco.tcl
+	ECO_STEP=apply $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_apply.log flow/eco.tcl
+
+.PHONY: eco-reroute
+eco-reroute: $(BUILD_DIR)/5_route.odb
 	ECO_STEP=shift $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_shift.log flow/eco.tcl
 	ECO_STEP=func $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_func.log flow/eco.tcl
 	ECO_STEP=route $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_route.log flow/eco.tcl

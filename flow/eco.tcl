@@ -7,12 +7,13 @@ set reports $build/reports
 file mkdir $reports
 set_thread_count $::env(NUM_THREADS)
 
-# The ECO runs in three sessions. A second SDC cannot be read over port
-# delays that count from the tree, so the first session repairs hold in
-# shift and the second func and bist, ending with a global route of every
-# changed net. The detailed route has a session of its own because its
-# memory peak, with the timing views of two corners beside it, would not fit
-# the machine.
+# ECO_STEP=swap and then ECO_STEP=apply are the flow's ECO: threshold swaps
+# alone, chosen on extracted parasitics and applied to the routed database. The rerouting ECO runs in three sessions. A
+# second SDC cannot be read over port delays that count from the tree, so
+# ECO_STEP=shift repairs hold in shift and ECO_STEP=func then func and bist,
+# ending with a global route of every changed net. ECO_STEP=route is the
+# detailed route, alone because its memory peak, with the timing views of two
+# corners beside it, would not fit the machine.
 set step $::env(ECO_STEP)
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -25,14 +26,52 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 if {$step eq "route"} {
+  # The guides are the database's own, which the incremental global route
+  # renewed for the changed nets. The full guide file, read over the routed
+  # nets, left 2.3 million violations halfway through the first iteration.
   read_db $build/5_eco_grt.odb
-  read_guides $build/5_eco.guide
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CLOCK_ROUTING_LAYERS)
   set_thread_count $::env(DETAILED_ROUTE_THREADS)
   detailed_route -output_drc $reports/5_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERS) -verbose 1
   check_antennas -report_file $reports/5_eco_antennas.rpt
+  write_db $build/5_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Threshold swaps applied to the routed database
+# ----------------------------------------------------------------------------
+if {$step eq "apply"} {
+  read_db $build/5_route.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set handle [open $build/5_eco_swaps.txt]
+  set count 0
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name in 5_route.odb"
+    }
+    $inst swapMaster [$db findMaster $master]
+    incr count
+  }
+  close $handle
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "eco: $unrouted nets have no wire after the swaps"
+  }
+  puts "ECO apply: $count threshold swaps on the routed database"
   write_db $build/5_eco.odb
   exit
 }
@@ -48,7 +87,7 @@ foreach lib $::env(LIBS_FF) {
   read_liberty -corner ff $lib
 }
 
-if {$step eq "shift"} {
+if {$step in {shift swap}} {
   read_db $build/5_route.odb
 } else {
   read_db $build/5_eco_shift.odb
@@ -130,6 +169,68 @@ if {$step eq "shift"} {
   set summary [slack_lines "shift before"]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
   lappend summary {*}[slack_lines "shift repaired"]
+} elseif {$step eq "swap"} {
+  # Threshold swaps alone keep every cell's outline and pins, so the routing
+  # stays as it is and no detailed route follows. A swap still reports its
+  # nets to the global router, which crashes (addDirtyNet) unless an
+  # incremental global route is open.
+  global_route -start_incremental
+  set ::clock_tree_built 1
+  read_sdc flow/lre_flow.sdc
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+  set_propagated_clock [all_clocks]
+  set summary [slack_lines "swap before"]
+
+  # The swap move also sizes a cell up now and then, footprint or not. Such
+  # a cell gets its old master back, since a new outline would need new
+  # routing, and the swaps are tried again around it.
+  set db [ord::get_db]
+  set restored 0
+  foreach round {1 2 3} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap \
+      -match_cell_footprint -repair_tns 100 -max_passes 4
+    set swapped 0
+    set round_restored 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {![dict exists $before_masters $name]} {
+        error "eco: $name is new, a swap ECO adds no cell"
+      }
+      set old [dict get $before_masters $name]
+      if {$old eq $master} continue
+      regsub {_ASAP7_75t_(L|SL)$} $old {} old_function
+      regsub {_ASAP7_75t_(L|SL)$} $master {} new_function
+      if {$old_function eq $new_function} {
+        incr swapped
+      } else {
+        $inst swapMaster [$db findMaster $old]
+        incr round_restored
+      }
+    }
+    lappend summary {*}[slack_lines "swap round $round"]
+    incr restored $round_restored
+    if {$round_restored == 0} break
+  }
+  lappend summary {*}[slack_lines "swap kept"]
+  lappend summary [format "%-18s cells given their old size again %d" swap $restored]
+  lappend summary [format "%-18s threshold swaps %d" swap $swapped]
+  set handle [open $reports/5_eco_summary.txt w]
+  puts $handle [join $summary \n]
+  close $handle
+
+  # Ending the incremental global route would destroy the wires of every net
+  # that a swap touched, so the swaps are written out and applied to the
+  # routed database by ECO_STEP=apply, in a session without the router.
+  set handle [open $build/5_eco_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $before_masters [$inst getName]]} {
+      puts $handle "[$inst getName] $master"
+    }
+  }
+  close $handle
+  exit
 } else {
   # func and bist together, on the flow's SDC with bist_en free
   global_route -start_incremental
@@ -234,7 +335,6 @@ foreach net $unrouted {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-write_guides $build/5_eco.guide
 
 set handle [open $reports/5_eco_summary.txt a]
 puts $handle [join $summary \n]
