@@ -8,16 +8,16 @@ Nichel-LRE integration notes
 Nichel-LRE (top module ``lre_top``) is placed in the chip as one flat hard
 block of 271.026 x 216.810 um, with the core 1.35 um inside the die at the
 west and east edges and 1.08 um at the north and south edges. It holds 24
-SRAM macros and 139,889 standard cells (R1), runs its datapath on ``clk`` at
+SRAM macros and 148,417 standard cells (R4), runs its datapath on ``clk`` at
 1.0625 GHz (941 ps) and its register port on ``reg_clk`` at 100 MHz, and has
 three modes (func, bist and shift), 16 scan chains and memory BIST. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid.
 
-The block is not signed off. The measured figures come from run R1, the
-last run routed to GDS, and from the whole sign-off run on its database,
-which ended in SIGNOFF FAIL (the run record, section 2.7). Later runs have
-not yet been routed in detail. Each table names its run, and its figures are
-to be replaced by those of the first run that passes sign-off.
+The block is not signed off. The measured figures come from run R4, the
+latest run routed to GDS, and from the whole sign-off run on its database
+(the run record, sections 2.17 and 2.18), except where a table names the
+earlier run R1. Each table names its run, and its figures are to be replaced
+by those of the first run that passes sign-off.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
 and 4.2, the timing models, the power of Table 10.1 and the IR drops of
@@ -94,10 +94,12 @@ the assumed M8 straps, 40 um apart for each rail and interleaved 20 um.
    VSS    40, 80, 120, 160, 200         250 (P5 on), 125 in R1's analysis
    ====== ============================= ==================================
 
-The block's IR figures hold for this grid or a denser one. In R1 the drop
-was 2.888% (20.2 mV) on VDD and 4.861% (34.0 mV at ``u_corr.g_bank[5]``) on
-VSS, against the specification's 3% on each rail (21 mV). The doubled straps
-of P5 have not yet been through the IR analysis.
+The block's IR figures hold for this grid or a denser one. In R4, with the
+straps of P5, the drop was 1.60% (11.2 mV) on VDD and 2.12% (14.8 mV) on VSS,
+against the specification's 3% on each rail (21 mV); R1's narrower straps
+gave 2.888% and 4.861%. The 1.088 um M7 straps break the kit's M7.W.2 rule
+(horizontal M7 at most 640 nm wide), so the next grid splits each into two
+straps of 0.544 um with the same metal; the pitch of the pins changes with it.
 
 The drops of the levels of a hierarchy add. The block's 3% is the drop from
 the feed points down to its cells only, and the chip's own drop down to the
@@ -135,31 +137,30 @@ Table 4.1 gives the clock arrival at the register clock pins from the
 the same trees. The port budgets of section 8.2 count from the mean arrival,
 and chip registers that face the block are balanced to it.
 
-.. table:: Table 4.1 Clock arrival at the register clock pins, run R1 sign-off (ps)
+.. table:: Table 4.1 Clock arrival at the register clock pins, run R4 final database (ps)
 
    =========== =========== ====== ====== ====== ====== ====== ======
    mode        domain      corner sinks  min    mean   max    skew
    =========== =========== ====== ====== ====== ====== ====== ======
-   func, bist  ``clk``     SS     13,378 319.1  364.3  419.2  100.1
-   func, bist  ``clk``     TT     13,378 245.1  281.7  324.5  79.4
-   func, bist  ``clk``     FF     13,378 204.5  237.0  275.9  71.4
-   func, bist  ``reg_clk`` SS     121    130.9  136.4  140.0  9.0
-   func, bist  ``reg_clk`` TT     121    97.1   102.4  105.2  8.2
-   func, bist  ``reg_clk`` FF     121    78.7   84.0   86.7   8.0
-   shift       register    SS     121    800.6  806.1  809.7  9.0
-   shift       both        SS     13,499 319.1  368.3  809.7  490.6
-   shift       both        TT     13,499 245.1  284.6  611.0  365.9
-   shift       both        FF     13,499 204.5  239.4  502.0  297.5
+   func, bist  ``clk``     SS     13,713 302.0  365.9  438.3  136.3
+   func, bist  ``clk``     TT     13,713 --     281.2  --     --
+   func, bist  ``clk``     FF     13,713 194.7  235.7  296.5  101.8
+   func, bist  ``reg_clk`` SS     121    135.3  137.1  141.5  6.2
+   func, bist  ``reg_clk`` TT     121    --     101.7  --     --
+   func, bist  ``reg_clk`` FF     121    80.6   82.1   85.6   5.0
+   shift       both        SS     13,834 302.0  365.9  438.3  136.3
+   shift       both        FF     13,834 194.7  235.6  296.5  101.8
    =========== =========== ====== ====== ====== ====== ====== ======
 
-In shift both domains run from ``clk``, and the core flops arrive as in
-func. In R1 the register domain took its test clock after the whole ``clk``
-tree, about 440 ps behind the core flops at SS, which made shift mode fail
-hold. Later runs tap the test clock from the tree ahead of its leaves (the
-run record, sections 2.8 and 2.10), and the shift figures will change most.
-In func and bist the worst of the 355 ``clk`` port registers is 41.3, 28.2
-and 27.4 ps from the mean at SS, TT and FF, and the worst of the 76
-``reg_clk`` port registers 5.4, 5.3 and 5.3 ps.
+The SS and FF rows come from the flow's clock report of the final database
+and the TT means from the sign-off run, which reports no minimum or maximum
+there. In shift both domains run from ``clk``: the test clock is tapped from
+the ``clk`` tree ahead of its leaves, so the register domain arrives among
+the core flops (R1 tapped it after the whole tree, about 440 ps behind). In
+func and bist the worst of the 358 ``clk`` port registers is 64.6, 56.0 and
+52.3 ps from the mean at SS, TT and FF, over the specification's 47.05 ps
+(the result skid buffer ``u_pack.entry`` is latest), and the worst of the
+76 ``reg_clk`` port registers 3.7, 3.4 and 3.2 ps.
 
 4.2 Macro clock lead
 --------------------
@@ -171,14 +172,14 @@ Table 4.2 gives the lead (the launching flops' mean arrival less the
 macro's) and the macro clock arrival, from the flow's clock report of the
 final database, which covers SS and FF only.
 
-.. table:: Table 4.2 Macro clock lead and arrival, run R1 final database (ps)
+.. table:: Table 4.2 Macro clock lead and arrival, run R4 final database (ps)
 
    ============ ====== ============== ============== ============== ==============
    macros       count  lead SS        lead FF        arrival SS     arrival FF
    ============ ====== ============== ============== ============== ==============
-   ``u_ubuf``   8      37.8 to 47.1   34.2 to 38.9   325.1 to 334.4 199.3 to 204.0
-   ``u_corr``   12     2.3 to 44.6    19.0 to 39.3   295.0 to 377.3 181.1 to 232.4
-   ``u_sgr``    4      -1.3 to 36.3   15.4 to 37.8   295.9 to 343.5 179.4 to 208.5
+   ``u_ubuf``   8      54.6 to 98.4   47.2 to 79.9   307.4 to 351.2 187.3 to 220.0
+   ``u_corr``   12     -20.5 to 45.3  -2.9 to 39.2   336.4 to 379.0 203.9 to 234.2
+   ``u_sgr``    4      27.0 to 37.7   25.3 to 35.2   313.7 to 361.7 191.7 to 214.6
    ============ ====== ============== ============== ============== ==============
 
 5 Resets
@@ -244,10 +245,11 @@ clock is timed. Table 7.1 gives the chains.
    database    chains   scan flops     chain length
    =========== ======== ============== ===================
    R1          16       13,495         843 to 844
-   P5 on       16       13,468         841 to 842
+   P5          16       13,468         841 to 842
+   R4          16       13,830         864 to 865
    =========== ======== ============== ===================
 
-A full load of the R1 chains takes 844 shift cycles (4.22 us at 200 MHz).
+A full load of the R4 chains takes 865 shift cycles (4.33 us at 200 MHz).
 ``SDFHx1`` has only an inverted output, and the chains invert between some
 flops. The hand-off carries the chain order of its own netlist as a text
 view. A header line per chain gives its length and whether ``scan_out`` is
@@ -336,8 +338,8 @@ registers answer within 12 ``reg_clk`` cycles while ``clk`` runs.
    at the end of the run as after a core reset.
 
 ``bist_done`` and ``bist_fail`` give the same result on pins and hold until
-the next start or core reset. In the gate-level BIST runs of the R1 sign-off
-(eight runs on the final netlist) a run took 2,571 ``clk`` cycles, 2.42 us
+the next start or core reset. In the gate-level BIST runs of the R4 sign-off
+(12 runs on the final netlist, some with a macro fault planted) a run took 2,571 ``clk`` cycles, 2.42 us
 at 941 ps, against the specification's 40,000. The interface specification,
 table 3.2, is the reference for the register map.
 
