@@ -287,33 +287,31 @@ code reaches (``lre_wiener``, lines 114 and 1135).
 6 Netlist checks
 ================
 
-The whole sign-off run on the routed R1 database passed its gate-level
-simulations: every bench run on the synthesized and on the final netlist,
-from three random starts and from all ones. R4's first synthesized
-netlist, with the head, centre and BIST copies kept, passed them again
-(``gatesim``, 24 of 24 items); the second, which also keeps the operand
-selects, has not been simulated at gate level. The project's own scripts
-gave the following on the R1 final netlist and on the R4 placement.
+The whole sign-off runs on the routed R1 and R4 databases passed their
+gate-level simulations (``gatesim``, 24 of 24 items in R4): every bench run
+on the synthesized and on the final netlist, from three random starts and
+from all ones, including the BIST runs with a planted macro fault. The
+project's own scripts gave the following on the two final netlists.
 
 ========================== ============================== ==============================
-check                      R1 final netlist               R4 placed netlist
+check                      R1 final netlist               R4 final netlist
 ========================== ============================== ==============================
 scan shift simulation      0 of 14,553 bits wrong         0 of 14,890 bits wrong
 chains                     16, of 843 to 844 flops        16, of 864 to 865 flops
-clock-gate test enables    27 of 27 on ``scan_en``        27 of 27 on ``scan_en``
+clock-gate test enables    27 of 27 on ``scan_en``        340 of 340 on ``scan_en``
 register copies            not held                       88 head and centre flops and
                                                           72 operand selects, each on
                                                           its own lanes
-SLVT share                 3.8%                           0.2%
+SLVT share                 3.8%                           5.5%
+four-state simulation      passed                         passed
 ========================== ============================== ==============================
 
 The register copy check was seen to fail on the P5 netlist, in which
 synthesis had merged the copies (22 head and centre flops, 12 selects).
 
-The sign-off's ``rtl`` and ``equiv`` checks compare the final netlist, so
-they are rerun only with a routed database. ``rtl`` failed on R1 because
-synthesis had renamed the flops of widened register arrays (runs, section
-2.7); ``equiv`` passed there.
+``rtl`` failed on R1 because synthesis had renamed the flops of widened
+register arrays (runs, section 2.7), and passed on R4, whose synthesis maps
+arrays word by word. ``equiv`` passed on both.
 
 7 Not tested
 ============
