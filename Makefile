@@ -16,7 +16,7 @@ SIGNOFF_OUT := build/signoff_runs
 
 IMAGE ?= runs/lre_place.png
 
-.PHONY: synth floorplan global-place place reports image ci-place early clean-lre \
+.PHONY: synth floorplan global-place place reports image route-image ci-place early clean-lre \
         ci test model-test corr-test bench fourstate scan-check signoff handoff FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -75,6 +75,11 @@ image: $(IMAGE)
 
 $(IMAGE): $(BUILD_DIR)/3_place.odb flow/layout_image.py
 	klayout -zz -rd def_file=$(BUILD_DIR)/3_place.def -rd png=$@ \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -r flow/layout_image.py
+
+# The same picture of the final layout, fill included
+route-image: $(BUILD_DIR)/6_final.odb flow/layout_image.py
+	klayout -zz -rd def_file=$(BUILD_DIR)/6_final.def -rd png=runs/lre_route.png \
 	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -r flow/layout_image.py
 
 # ----------------------------------------------------------------------------
