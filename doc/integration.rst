@@ -351,16 +351,16 @@ the activity of the ``workload`` bench run (two superblocks at full rate,
 ``clk`` at 941 ps, ``reg_clk`` at 10 ns, all pins annotated). Table 10.1
 gives the result.
 
-.. table:: Table 10.1 Power in func mode at TT, run R1 sign-off (mW)
+.. table:: Table 10.1 Power in func mode at TT, run R4 sign-off (mW)
 
    ============================ ==========
    part                         power
    ============================ ==========
    macros                       153.0
-   combinational cells          15.9
-   sequential cells             14.4
-   clock network                7.4
-   total                        190.6
+   combinational cells          16.4
+   sequential cells             14.7
+   clock network                16.6
+   total                        200.7
    of which leakage             3.3
    ============================ ==========
 

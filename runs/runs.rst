@@ -51,9 +51,18 @@ R4   frozen RTL,    global route,      -34.7      -1,706.2   --        --       
 R4   frozen RTL,    detailed route     --         --         --        --        --         --        2,166      148,417
      selects kept   (stopped in its                                                                   (iteration
                     third iteration)                                                                  2, 70%)
+R4   frozen RTL,    detailed route     --         --         --        --        --         --        0          148,417
+     selects kept   to the end                                                                        (router)
+R4   frozen RTL,    GDS without ECO,   -20.3      -132.2     -20.3     -132.2    -5.9       0         100        148,417
+     selects kept   whole sign-off                                                       (shift)             (M7.W.2)
+R4   frozen RTL,    threshold-swap     5.1        0.0        5.1       0.0       -5.9       0         100        148,417
+     selects kept   ECO, whole                                                           (shift)             (M7.W.2)
+                    sign-off
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
-The R1 and R2 rows are timed with the flow's merged SDC, which holds every mode's
+The last two R4 rows are the sign-off's own figures (extracted parasitics,
+timed by mode, TNS summed over the failing endpoints), and their hold column
+is the worst of every mode and corner. The R1 and R2 rows are timed with the flow's merged SDC, which holds every mode's
 paths to the core period, so their func columns stand for all modes; their
 hold is at the fast corner with the built clock tree. The last R1 row is
 timed by mode with extracted parasitics; its shift mode misses hold by
@@ -506,3 +515,187 @@ remaining path starts at a ``scan_in`` port, which sizing cannot reach).
 Its detailed route of the changed nets was ended by the machine's memory
 limit, with the clock tree stage and hand-off sessions beside it, so the stage is not yet
 proven to the end.
+
+2.15 R4: detailed route to the end
+----------------------------------
+
+The detailed route was started again from the saved global route of section
+2.13, with the same six threads, and ran to the end in 2 h 09 min. Its first
+three iterations repeated those of the stopped run, and the next ones
+cleared the pin-access layers::
+
+    iteration 0   37 min 47 s   26,765 violations
+    iteration 1   50 min 50 s    2,954
+    iteration 2   25 min 29 s    1,801
+    iteration 3   12 min 58 s       36
+    iteration 4-6  2 min  5 s        3, 3, 0
+    [INFO DRT-0267] cpu time = 12:28:56, elapsed time = 02:09:14, memory = 35129.04 (MB), peak = 41907.21 (MB)
+    Total wire length = 856024 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+The peak of 41.9 GB left about 5 GB of the machine free, so nothing else of
+size ran beside it. The stage stamps of the clock tree, shift repair and
+global route were renewed by hand before the run: their hashes had changed
+only through settings of later stages (the global-route threshold and the
+split of the route stage), not through anything that those stages read.
+
+2.16 R4: rerouting ECO, stopped in its detailed route
+-----------------------------------------------------
+
+The rerouting ECO (``make eco-reroute``) was run on the routed database. Its
+repairs, on the flow's own extraction, met every target that it judges::
+
+    shift before       ff  setup WNS    190.6 ps  hold WNS     -5.9 ps
+    shift repaired     ff  setup WNS    190.6 ps  hold WNS      3.5 ps   (20 hold buffers)
+    func+bist before   ss  setup WNS    -21.7 ps  TNS  -182.4 ps  hold WNS  10.4 ps
+    func+bist repaired ss  setup WNS      5.6 ps  TNS     0.0 ps  hold WNS  10.4 ps
+    func+bist repaired ff  setup WNS    202.3 ps  hold WNS      4.1 ps
+    func               cells new, resized or moved 93, nets rerouted 212
+
+The detailed route of the 252 changed nets did not converge. With the
+global route's full guide file read over the routed nets it reported
+2,338,814 violations at 60% of its first iteration and grew to 46 GB of the
+machine's 47, and with the database's own guides (every changed net had
+one) it reached 44 GB twelve minutes into its first iteration. Both runs
+were stopped before the machine ran out of memory. The cause is not
+established: the router appears to route every net again beside its
+existing wires rather than only the changed ones. The stage stays in the
+flow as ``eco-reroute``, and the flow's ECO became the swap ECO of the next
+section. Two faults of the script were found on the way and fixed: the
+shift session's cut nets were not dirty for the func session's incremental
+global route, and its count of nets to route again read wires that the same
+loop had destroyed.
+
+2.17 R4: whole sign-off without an ECO
+--------------------------------------
+
+The routed database was finished as it was (``FINISH_FROM=5_route``) and
+taken through ``make signoff``. Every own check of the final layout passed
+(power sources, floorplan, chains, cell checks, the scan shift simulation
+with 0 of 14,890 bits wrong, the four-state simulation), and so did the
+command's lock, bench, gatesim (the BIST run on the final netlist in 2,571
+cycles), equiv, routing, LVS, IR and power::
+
+    SIGNOFF FAIL lre (not signed off): 20 passed; failed: rtl, crossings, ir, drc, sdc, record; open: slack, clocks, electrical
+
+The rtl, crossings, ir, sdc and record failures were only their pending rows,
+under which nothing failed any more, so the fixes of sections 2.9 and 2.12
+hold on the routed layout. IR drop fell from 4.86% to 2.12% on VSS and 1.60%
+on VDD (14.8 and 11.2 mV, estimates). The new failure is the DRC rule that
+the wider M7 straps break::
+
+    fail rule/M7.W.2: 100 of 'Max. horizontal width of M7 : 640nm' at (78.95, 108.41) in lre_top, ...
+
+The worst slacks are given below (ps, estimates).
+
+====== ====== ========== ==========
+mode   corner setup      hold
+====== ====== ========== ==========
+func   SS     -20.3      10.4
+func   TT     125.9      9.0
+func   FF     202.7      -1.3
+bist   SS     -20.3      10.4
+bist   TT     125.9      9.0
+bist   FF     202.7      -1.3
+shift  SS     -25.6      10.4
+shift  TT     126.0      7.2
+shift  FF     190.6      -5.9
+====== ====== ========== ==========
+
+The func setup path enters at ``smp_first`` and passes six hold buffers
+(about 145 ps) that the global route's hold repair, with its 14 ps margin,
+put on the input path, so the margin at global route costs setup on the
+ports. Shift setup misses by 25.6 ps from ``scan_en`` to 26 scan enables of
+the self-guided pipe, a tree that the flow builds to 260 ps of slew. The
+clock figures are in section 2.19.
+
+2.18 R4: threshold-swap ECO
+---------------------------
+
+Threshold swaps keep a cell's outline and pins, so they need no routing.
+``flow/eco.tcl`` (``ECO_STEP=swap``) chooses them with ``repair_timing
+-sequence vt_swap -match_cell_footprint`` on the flow's extraction, and
+``ECO_STEP=apply`` applies the list to the routed database in a session
+without the router and fails if any net has lost its wire. Three tries
+found its faults:
+
+* The first swap crashed in ``grt::GlobalRouter::addDirtyNet``, because a
+  swap reports its nets to a global router that was not open. The session
+  now opens an incremental global route.
+* The swap move also sized one buffer up (``place9348``, BUFx5 to BUFx6f).
+  The script's own check stopped there; it now gives such a cell its old
+  master back and tries the swaps again (WNS -2.6 ps after the first round,
+  +5.1 ps after the second).
+* Ending the incremental global route destroyed the wires of the 39 nets
+  that the swaps touched, and the finish stage stopped on them (``finish:
+  39 nets have no wire``). The swaps are therefore written out and applied
+  by the separate session.
+
+The database of the third try had the wanted masters, so its 15 swaps were
+listed from it and applied to the routed database; the swap step as it now
+stands was then run again on its own and wrote the same list. All 15 are
+LVT to SLVT, on the ``smp_first`` path::
+
+    swap before        ss  setup WNS    -21.7 ps  TNS     -182.4 ps  hold WNS     10.4 ps
+    swap round 1       ss  setup WNS     -2.6 ps  TNS       -2.6 ps
+    swap round 2       ss  setup WNS      5.1 ps  TNS        0.0 ps
+    ECO apply: 15 threshold swaps on the routed database
+
+2.19 R4: where the core skew comes from
+---------------------------------------
+
+The clock arrivals of the 13,713 core sinks of the clock tree database were
+grouped by their leaf driver and by the gate above them, at SS with the
+platform's clock wire estimate (which reads about 50 ps later than the
+flow's M5 estimate), using a scratch script that is not part of the flow::
+
+    gated sinks  10,667   370.3 to 509.2 ps, mean 444.2
+    free sinks    3,046   405.8 to 569.7 ps, mean 484.1
+    leaves        1,428   spread inside a leaf 0.5 ps mean, 10.9 ps worst
+    gate subtrees   340   means from 375.0 (u_sgr) to 503.5 ps (u_corr, u_wiener)
+
+The skew is therefore not in the leaves but between branches: the 340
+gated subtrees differ by 130 ps among themselves, and the free leaves at
+the southeast corner (``clkbuf_leaf_5x_clk_regs``, 40 sinks each) are about
+100 ps later still. The tree builder balances gated against free branches
+only coarsely. The routed database gives 136 ps at SS and 102 ps at FF, a
+port-register skew of 64.6 ps at SS (limit 47.05) and 31 clock pins over
+60 ps of slew at TT behind one gate of ``u_seq``. Balancing the gate clones'
+subtrees (delay at the early clones' inputs, measured after the tree) is
+the next fix; it needs a new clock tree stage.
+
+2.20 R4: whole sign-off with the swap ECO
+----------------------------------------
+
+``make signoff`` then ran the swap ECO, the finish stage and the sign-off
+at commit 14843cc, with ``--record`` (``runs/signoff.csv``)::
+
+    SIGNOFF OPEN lre (not signed off): 24 passed; open: drc, slack, clocks, electrical
+
+Every failure is on the pending list. The swaps took func and bist setup at
+SS from -20.3 to +5.1 ps and changed nothing else. The own checks of the
+final layout passed (scan shift simulation 0 of 14,890 bits wrong, four-state
+simulation, floorplan, chains, 340 of 340 clock gates on ``scan_en``,
+register copies, SLVT 5.5%), and ``make handoff`` built the views from this
+database and passed its check (models within 1.82 ps of the block at SS).
+
+====== ====== ========== ==========
+mode   corner setup      hold
+====== ====== ========== ==========
+func   SS     5.1        10.4
+func   TT     142.6      9.0
+func   FF     202.7      -1.3
+bist   SS     5.1        10.4
+bist   TT     142.6      9.0
+bist   FF     202.7      -1.3
+shift  SS     -25.6      10.4
+shift  TT     126.0      7.2
+shift  FF     190.6      -5.9
+====== ====== ========== ==========
+
+What is left needs buffers (shift setup on the ``scan_en`` tree, shift hold
+on 10 chain links, one func hold endpoint, the 77-load BIST compare net), the
+gate-clone subtrees balanced in a new clock tree stage (port skew 64.6 ps
+against 47.05, 31 clock pins over 60 ps at TT), and M7 straps within the
+640 nm rule in a new floorplan stage. Power in func at TT was 200.7 mW
+(153.0 of it the macros, estimates) and the IR drop 2.12% on VSS.

@@ -12,40 +12,40 @@ below and the open items are listed in `signoff/pending`.
 
 ## Layout
 
-Placement of run R4 (cells in blue, macros in orange): unit buffer row in the
-middle, correlation banks to the north, self-guided macros to the south, the
-monitor keep-out empty at the southwest corner. R4 has not been routed to
-the end; the routed layout of R1 is in `runs/lre_route.png`.
+Final layout of run R4 (standard cells and fill in light blue, registers in
+dark blue, macros in orange): unit buffer row in the middle, correlation
+banks to the north, self-guided macros to the south, the monitor keep-out
+empty at the southwest corner.
 
-![placed layout](runs/lre_place.png)
+![routed layout](runs/lre_route.png)
 
 ## Targets and results
 
-The table gives each target against two runs. R1 is the last run routed to
-GDS and taken through the whole sign-off (SIGNOFF FAIL, `runs/runs.rst`
-section 2.7). R4 is the current flow, rebuilt from synthesis, which reached
-global route and was still in detailed routing when the session ended
-(sections 2.11 to 2.14); its figures use estimated parasitics and the merged
-flow SDC. Every timing, power and IR figure rests on the typical-only SRAM
-views and is an estimate.
+The table gives each target against the whole sign-off of run R4 (the
+current flow, routed to GDS with the threshold-swap ECO, `make signoff` at
+commit 14843cc, SIGNOFF OPEN: every failure is on the pending list, figures in `runs/signoff.csv`) and of the
+earlier run R1 (`runs/runs.rst` sections 2.7 and 2.17 to 2.19). Every timing,
+power and IR figure rests on the typical-only SRAM views and is an estimate.
 
-| target | specification | R1, sign-off (routed) | R4, latest stage |
+| target | specification | R4, sign-off | R1, sign-off |
 |---|---|---|---|
-| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | -14.4 ps (`scan_in` into register-domain flops) | -34.7 ps at global route (lane products) |
-| hold, func and bist | >= 0 at SS, TT and FF | -0.4 / -3.5 / -8.6 ps (chain links) | +15.7 ps SS, +11.4 ps FF at global route |
-| scan shift at 200 MHz | setup and hold >= 0 | hold -498.5 ps, removal -545.6 ps | hold -1.0 ps SS, -2.9 ps FF after the tree |
-| clock-pin slew at TT | <= 60 ps | 154.6 ps on 84 pins | gates cloned to leaves of <= 32 flops; not routed |
-| core skew (own report) | -- | 92 ps SS after the tree | 143 ps SS after the tree |
-| throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles | same RTL; gate-level bench passed on R4's first synthesized netlist |
-| BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles, final netlist | same RTL |
-| static IR drop | <= 3% per rail | VSS 4.86% (34 mV), VDD 2.9% | M7 straps doubled; not routed |
-| SLVT share | <= 35% of cells | 3.8% | 3.4% after the tree |
-| scan chains | 16, lengths within 10% | 16 of 843 to 844 flops | 16 of 864 to 865; shift simulation 0 of 14,890 bits wrong |
-| standard cells (estimate) | about 50,000 | 124,920 at synthesis, 139,889 routed | 127,123 at synthesis, 148,417 at global route |
-| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um | same; 52.4% at synthesis, 59% at global route |
-| routing | no violation, signals on M1 to M7 | 0 router markers, DRC and LVS pass | 0 overflow at global route; detailed routing not finished |
-| netlist against RTL | proved equal | equiv passes; rtl fails on register names | waits for a routed netlist |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL | not run |
+| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +5.1 ps (15 threshold swaps on the routed database) | -14.4 ps |
+| hold, func and bist | >= 0 at SS, TT and FF | +10.4 / +9.0 / -1.3 ps (one endpoint at FF) | -0.4 / -3.5 / -8.6 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | setup -25.6 ps (`scan_en` tree), hold -5.9 ps at FF (10 chain links) | hold -498.5 ps, removal -545.6 ps |
+| port-register skew | <= 47.05 ps (5% of the period) | 64.6 ps SS, 56.0 TT, 52.3 FF (`clk` port registers) | -- |
+| clock-pin slew at TT | <= 60 ps | 104.5 ps on 31 pins behind one gate | 154.6 ps on 84 pins |
+| slew, capacitance, fanout | slew <= 320 ps | 27 pins over at SS, 35 at FF, worst 378.5 ps, all on one 77-load net | 18 pins, 341.7 ps |
+| core skew (own report) | -- | 136 ps SS, 102 ps FF | 92 ps SS |
+| throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles (bench, RTL and netlists) | 109,123 cycles |
+| BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles, final netlist, every macro passes | 2,571 cycles |
+| static IR drop | <= 3% per rail | VSS 2.12% (14.8 mV), VDD 1.60% | VSS 4.86%, VDD 2.9% |
+| SLVT share | <= 35% of cells | 5.5% | 3.8% |
+| scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong | 16 of 843 to 844 |
+| standard cells (estimate) | about 50,000 | 127,123 at synthesis, 148,417 routed | 124,920 and 139,889 |
+| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.9% routed | same die |
+| routing and DRC | no violation, signals on M1 to M7 | 0 router markers, LVS passes, DRC: 100 markers of M7.W.2 on the M7 straps | DRC and LVS pass |
+| netlist against RTL | proved equal | equiv and rtl pass | rtl failed on register names |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN (drc, slack, clocks, electrical pending) | SIGNOFF FAIL |
 
 The design is **not signed off**, and release 1.0 has not been made.
 
@@ -54,10 +54,11 @@ count is well above the plan's estimate; section 15.1 of the specification
 explains why, and it stays below the sign-off's size ceiling. R4 differs
 from R1 in the flow only: synthesis keeps the register copies that it used
 to merge, the clock gates are cloned to one leaf each, hold margins are set
-per stage, the test clock tap is measured, routing is split into a global
-and a detailed stage, and an ECO stage repairs the routed database on
-extracted parasitics before finishing. The open items and their figures are
-in `signoff/pending`.
+per stage, the test clock tap is measured, the M7 straps are wider and
+denser, routing is split into a global and a detailed stage, and threshold
+swaps on the routed database repair setup. What is left needs buffers or a
+new floorplan and clock tree stage, and is listed with its cause in
+`signoff/pending`.
 
 ## Tools
 
@@ -85,10 +86,12 @@ floorplan check.
 | `make floorplan` | `2_floorplan.odb`: outline, macros, pins, keep-out, grid, scan flops |
 | `make place` | `3_place.odb`, `3_place.v`, scan chain order, timing by mode |
 | `make scan-check` | chain balance and tracing, Vt share, shift simulation |
-| `make image` | `runs/lre_place.png` |
+| `make image` | `runs/lre_place.png`, the placed layout |
+| `make route-image` | `runs/lre_route.png`, the final layout |
 | `make cts` | `4_1_cts.odb` after the tree, `4_cts.odb` after shift-mode repair, clock arrival and skew per corner |
 | `make route` | `5_1_grt.odb` after global routing and repair (or `5_1_grt_stopped.odb` when overflow or setup stops it), `5_route.odb` after detailed routing |
-| `make eco` | `5_eco.odb`: hold in shift, then setup and hold in func and bist, repaired on extracted parasitics, and the changed nets routed again |
+| `make eco` | `5_eco.odb`: threshold swaps chosen on extracted parasitics and applied to the routed database, which needs no new routing |
+| `make eco-reroute` | the rerouting ECO (hold buffers, sizing and swaps, changed nets routed again); its detailed route did not converge on R4 |
 | `make finish` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.gds`, timing per mode and corner |
 | `make handoff` | `build/lre/handoff`: timing model per mode and corner, abstract LEF, GDS, netlist, SPEF, SDC, chain order |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/lre.toml --record` and the project's own checks of the final layout |
