@@ -24,7 +24,8 @@ empty at the southwest corner.
 The table gives each target against the whole sign-off of run R4 (the
 current flow, routed to GDS with the threshold-swap ECO, `make signoff` at
 commit 14843cc, SIGNOFF OPEN: every failure is on the pending list, figures in `runs/signoff.csv`) and of the
-earlier run R1 (`runs/runs.rst` sections 2.7 and 2.17 to 2.19). Every timing,
+earlier run R1 (`runs/runs.rst`, section 2.7 for R1 and sections 2.15 to
+2.20 for R4). Every timing,
 power and IR figure rests on the typical-only SRAM views and is an estimate.
 
 | target | specification | R4, sign-off | R1, sign-off |
@@ -47,7 +48,9 @@ power and IR figure rests on the typical-only SRAM views and is an estimate.
 | netlist against RTL | proved equal | equiv and rtl pass | rtl failed on register names |
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN (drc, slack, clocks, electrical pending) | SIGNOFF FAIL |
 
-The design is **not signed off**, and release 1.0 has not been made.
+The design is **not signed off**, and release 1.0 has not been made. The
+hand-off views were built from the R4 final database by `make handoff` and
+passed its own check; they are not a release.
 
 The RTL is frozen at commit 4a88c33 (specification, section 15.3). The cell
 count is well above the plan's estimate; section 15.1 of the specification
