@@ -34,7 +34,8 @@ STAMPS := $(BUILD_DIR)/stamps
 SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_FILES)
 GPL_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/lre_flow.sdc
-PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/lre_flow.sdc
+PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/cluster.tcl \
+                flow/scan_enable_tree.tcl flow/lre_flow.sdc
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)

@@ -557,6 +557,12 @@ and no lockup latch is needed. ``SDFHx1`` has only an inverted output, so
 the chains invert between some flops; the chain order view states the
 polarity of each.
 
+``scan_en`` reaches its 14,000 scan enables and clock-gate test enables
+through a buffer tree that the flow builds at placement: one buffer for each
+cluster of 24 enables, and one for each 8 buffers above that. Left to the
+electrical repair, the net became a chain of 56 buffers, 2.6 ns long, and
+missed shift setup at SS (run R4).
+
 The test clock of the register domain is taken from the ``clk`` tree ahead
 of its leaves, where the tree arrives one register-tree delay before the
 core flops, so that both domains are clocked within about 30 ps of each
@@ -580,6 +586,17 @@ clock-pin slew. Each clone stands at the centre of its cluster, so its clock
 arrives together with the flops that launch its enable. A single gate of
 3,400 flops sat at the root of its own subtree and saw its clock about
 250 ps earlier than those flops (run R3).
+
+The tree builder balances the clones' subtrees against the leaves of free
+flops only coarsely, and left 124 ps of skew at SS with port registers up to
+56 ps after the mean arrival (run R4). After the tree is built, each branch
+(a clone, or a leaf buffer that drives only flops) is brought to the mean
+arrival of all registers at SS. An early branch gets delay buffers at its
+input, and a late one is fed from an earlier net of the free tree within
+40 um. Port budgets count from that mean, and sign-off holds the registers
+on port paths within 5% of the period (47 ps) of it at every corner. Free leaves span at most 30 um, because
+a leaf 65 um across reached 104.5 ps of clock-pin slew at TT once routed
+(run R4).
 
 12.3 Memory BIST
 ----------------
@@ -632,15 +649,17 @@ on the north edge. The south edge has no pins.
 
 M1 and M2 carry the cell rails and M5 and M6 the straps. M7 straps are the
 block's supply pins, on which the chip's M8 grid lands. Each rail has an M7
-strap 1.088 um wide every 5.4 um, because its current runs up to 20 um along
+strap 0.544 um wide every 2.7 um, because its current runs up to 20 um along
 the strap to the nearest chip strap. At 0.544 um every 10.8 um the M7 spans
 alone dropped 26 to 29 mV in the correlation band (run R1), above the 21 mV
-that 3% allows. Each macro is joined
+that 3% allows. Four times that metal, as straps of 1.088 um every 5.4 um,
+dropped 2.1% (run R4), but the deck allows M7 no wider than 0.64 um, so the
+same metal is laid as narrower straps at half the pitch. Each macro is joined
 by an M5 grid over its M4 supply pins. Signals use M1 to M7. IR drop is
 judged with feed points where the chip's M8 straps cross the block's M7
 straps. The M8 straps of each rail are assumed 40 um apart, with the two rails
 interleaved 20 um apart (VDD at y = 20, 60, 100 um and so on, VSS at y = 40,
-80, 120 um and so on), which gives 250 feed points a rail. The
+80, 120 um and so on), which gives 495 feed points on VDD and 500 on VSS. The
 specification's limit is 3% on each rail.
 
 14 Timing budgets

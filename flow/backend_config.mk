@@ -18,10 +18,12 @@ export LIBS_FF         := $(call lib_set,L,FF) $(call lib_set,SL,FF) $(call lib_
 export CTS_WIRE_LAYER    := M5
 export CTS_ROOT_BUFFER   := BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS       := BUFx12f_ASAP7_75t_L
-# Clusters of 30 sinks within 30 um (run R2 trial) raised the skew at the
-# slow corner from 92 to 142 ps and the hold buffers from 7,600 to 13,600.
+# Free leaves of 40 sinks. A leaf 65 um across in run R4 reached 104.5 ps
+# of clock-pin slew at TT once routed (limit 60), so leaves span 30 um at
+# most. Smaller leaves raised the skew in the run R2 trial (30 sinks within
+# 30 um), which the branch balancing below now takes out.
 export CTS_CLUSTER_SIZE  := 40
-export CTS_CLUSTER_UM    := 60
+export CTS_CLUSTER_UM    := 30
 
 # Clock gates are cloned down to one leaf each. A leaf of 32 flops loads its
 # gate with 15.7 fF of clock pins and about 40 um of M2 and M3 (6.8 fF), which
@@ -29,6 +31,15 @@ export CTS_CLUSTER_UM    := 60
 # the specification's 60 ps for the wire and for sparse clusters.
 export CTS_CLOCK_GATE    := ICGx5_ASAP7_75t_L
 export CLOCK_GATE_SINKS  := 32
+
+# Branch balancing after the tree: delay buffers of about 20 ps at SS, up to
+# eight a branch, and earlier taps within 40 um for late branches. Branches
+# within 10 ps of the registers' mean arrival are left alone.
+export BALANCE_BUFFER        := BUFx4f_ASAP7_75t_L
+export BALANCE_STEP_PS       := 20
+export BALANCE_TOLERANCE_PS  := 10
+export BALANCE_MAX_BUFFERS   := 8
+export BALANCE_TAP_RADIUS_UM := 40
 
 # The macros capture their inputs with 55 ps of hold (50 ps and the 10%
 # derate). Their clock pins are hung on the register tree where it arrives

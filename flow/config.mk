@@ -80,3 +80,14 @@ export PLACE_REPAIR_TIMING ?= 1
 # scan enable tree of run R1 came out at 342 ps on extracted parasitics at the
 # fast corner.
 export MAX_SLEW_PS         := 260
+
+# One BUFx10 net of 77 loads in the BIST compare of run R4 met the slew
+# target on placement parasitics and reached 378 ps once routed and
+# extracted. Nets are split at 32 loads.
+export MAX_FANOUT          := 32
+
+# Scan enable tree: 24 enables a leaf buffer, 8 buffers a level above
+export SCAN_ENABLE_LEAF_FANOUT  := 24
+export SCAN_ENABLE_UPPER_FANOUT := 8
+export SCAN_ENABLE_LEAF_BUFFER  := BUFx4f_ASAP7_75t_L
+export SCAN_ENABLE_UPPER_BUFFER := BUFx12f_ASAP7_75t_L

@@ -240,6 +240,7 @@ if {$step eq "shift"} {
   set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
   set_propagated_clock [all_clocks]
   set_max_transition $::env(MAX_SLEW_PS) [current_design]
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
   set summary [slack_lines "func+bist before"]
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 4

@@ -27,7 +27,10 @@ buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 # buffer_ports skips test_mode, which is under case analysis in the flow
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name input_test_mode
 
+source flow/scan_enable_tree.tcl
+
 set_max_transition $::env(MAX_SLEW_PS) [current_design]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -101,6 +101,7 @@ report_slack "Global route"
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 set_max_transition $::env(MAX_SLEW_PS) [current_design]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement

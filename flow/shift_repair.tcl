@@ -201,15 +201,34 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digit
 # Repair
 # ----------------------------------------------------------------------------
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
+estimate_parasitics -placement
+lappend summary {*}[slack_lines "shift after repair"]
+report_checks -path_delay min -digits 1 -fields {slew cap fanout} > $reports/4_shift_hold_path.rpt
+
+# Chain links between the register domain and the core cross two trees that
+# the tap aligns only on average, and ten of them missed hold by up to 5.9 ps
+# at FF on the extracted run R4. They are repaired again with the hold margin
+# of the global route stage. Links inside the core are left out of this pass
+# by an exception that stays to the end of the session, because the margin
+# on all of them took 13,700 buffers in run R4 and unset_path_exceptions on
+# lists this long ran out of memory.
+set core_registers {}
+foreach inst [all_registers] {
+  if {![dict exists $register_flops [get_full_name $inst]]} {
+    lappend core_registers $inst
+  }
+}
+set_false_path -hold -from $core_registers -to $core_registers
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+lappend summary {*}[slack_lines "outside the core"]
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-lappend summary {*}[slack_lines "shift after repair"]
 set handle [open $reports/4_shift_summary.txt w]
 puts $handle [join $summary \n]
 close $handle
 puts [join $summary \n]
-report_checks -path_delay min -digits 1 -fields {slew cap fanout} > $reports/4_shift_hold_path.rpt
 
 write_db $build/4_cts.odb
