@@ -107,7 +107,8 @@ Table 2.2 lists the cases of the second review.
 The budget review found no fault in the outline, the bank read-add loop,
 macro hold at the fast corner and the BIST length, given the assumptions that
 the specification states. It also accepted the cell estimate and the IR drop,
-which the runs then showed to be wrong. Table 2.3 lists those two cases.
+which the runs then showed to be wrong, and the fix of the IR drop broke a
+layout rule. Table 2.3 lists those three cases.
 
 .. list-table::
    :header-rows: 1
@@ -127,4 +128,9 @@ which the runs then showed to be wrong. Table 2.3 lists those two cases.
      - serious
      - Run R1 read a static IR drop of 4.86% on VSS and 2.9% on VDD against 3%, mostly along the M7 straps between the assumed chip feed points.
      - M7 straps twice as wide and twice as dense (specification, section 13.4).
-     - The sign-off's IR check of the next routed run.
+     - The sign-off's IR check of run R4: 2.12% on VSS, 1.60% on VDD.
+   * - DR-16
+     - moderate
+     - The straps of the DR-15 fix are 1.088 um wide, and the kit allows M7 no wider than 0.64 um (M7.W.2): 100 DRC markers in the sign-off of run R4.
+     - The same metal as straps of 0.544 um every 2.7 um (specification, section 13.4).
+     - The sign-off's DRC and IR checks of run R5.

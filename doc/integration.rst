@@ -8,15 +8,14 @@ Nichel-LRE integration notes
 Nichel-LRE (top module ``lre_top``) is placed in the chip as one flat hard
 block of 271.026 x 216.810 um, with the core 1.35 um inside the die at the
 west and east edges and 1.08 um at the north and south edges. It holds 24
-SRAM macros and 148,417 standard cells (R4), runs its datapath on ``clk`` at
+SRAM macros and 147,448 standard cells (R5), runs its datapath on ``clk`` at
 1.0625 GHz (941 ps) and its register port on ``reg_clk`` at 100 MHz, and has
 three modes (func, bist and shift), 16 scan chains and memory BIST. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid.
 
-The block is not signed off. The measured figures come from run R4, the
+The block is not signed off. The measured figures come from run R5, the
 latest run routed to GDS, and from the whole sign-off run on its database
-(the run record, sections 2.17 and 2.18), except where a table names the
-earlier run R1. Each table names its run, and its figures are to be replaced
+(the run record, section 2.24), except where a table names an earlier run. Each table names its run, and its figures are to be replaced
 by those of the first run that passes sign-off.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
@@ -68,8 +67,10 @@ positions, and the P5 placement put the signal pins where R1 had them.
 
 The block's supply pins are its vertical M7 straps, which run the core height
 from y = 1.071 to 215.739 um, and the chip's horizontal M8 grid lands on
-them. Table 2.2 gives the straps of R1 and those of the grid from P5 on,
-which the specification, section 13.4, now requires.
+them. Table 2.2 gives the straps of each grid. The grid of R5, which the
+specification, section 13.4, now requires, keeps the metal of the P5 grid in
+straps that the kit's M7.W.2 rule allows (horizontal width at most 640 nm),
+100 for VSS and 99 for VDD.
 
 .. table:: Table 2.2 M7 supply straps
 
@@ -77,7 +78,8 @@ which the specification, section 13.4, now requires.
    database   width (um) pitch (um) per rail VSS centres x (um)    VDD centres x (um)
    ========== ========== ========== ======== ===================== =====================
    R1         0.544      10.8       25       3.350 + 10.8 n        4.022 + 10.8 n
-   P5 on      1.088      5.4        50       3.350 + 5.4 n         5.038 + 5.4 n
+   P5 to R4   1.088      5.4        50       3.350 + 5.4 n         5.038 + 5.4 n
+   R5 on      0.544      2.7        100, 99  2.350 + 2.7 n         3.494 + 2.7 n
    ========== ========== ========== ======== ===================== =====================
 
 The IR analysis feeds each rail where the chip's M8 straps of the rail cross
@@ -90,16 +92,16 @@ the assumed M8 straps, 40 um apart for each rail and interleaved 20 um.
    ====== ============================= ==================================
    rail   M8 strap centres y (um)       feed points
    ====== ============================= ==================================
-   VDD    20, 60, 100, 140, 180         250 (P5 on), 125 in R1's analysis
-   VSS    40, 80, 120, 160, 200         250 (P5 on), 125 in R1's analysis
+   VDD    20, 60, 100, 140, 180         495 (R5 on), 250 (P5 to R4), 125 (R1)
+   VSS    40, 80, 120, 160, 200         500 (R5 on), 250 (P5 to R4), 125 (R1)
    ====== ============================= ==================================
 
-The block's IR figures hold for this grid or a denser one. In R4, with the
-straps of P5, the drop was 1.60% (11.2 mV) on VDD and 2.12% (14.8 mV) on VSS,
-against the specification's 3% on each rail (21 mV); R1's narrower straps
-gave 2.888% and 4.861%. The 1.088 um M7 straps break the kit's M7.W.2 rule
-(horizontal M7 at most 640 nm wide), so the next grid splits each into two
-straps of 0.544 um with the same metal; the pitch of the pins changes with it.
+The block's IR figures hold for this grid or a denser one. In R5 the drop
+was 1.56% (10.9 mV) on VDD and 1.80% (12.6 mV) on VSS, against the
+specification's 3% on each rail (21 mV). R4, with the straps of P5 and half
+the feed points, gave 1.60% and 2.12%, and R1's narrower straps 2.888% and
+4.861%. The 1.088 um straps of P5 to R4 broke the kit's M7.W.2 rule, which
+the straps of R5 meet.
 
 The drops of the levels of a hierarchy add. The block's 3% is the drop from
 the feed points down to its cells only, and the chip's own drop down to the
@@ -137,19 +139,19 @@ Table 4.1 gives the clock arrival at the register clock pins from the
 the same trees. The port budgets of section 8.2 count from the mean arrival,
 and chip registers that face the block are balanced to it.
 
-.. table:: Table 4.1 Clock arrival at the register clock pins, run R4 final database (ps)
+.. table:: Table 4.1 Clock arrival at the register clock pins, run R5 final database (ps)
 
    =========== =========== ====== ====== ====== ====== ====== ======
    mode        domain      corner sinks  min    mean   max    skew
    =========== =========== ====== ====== ====== ====== ====== ======
-   func, bist  ``clk``     SS     13,713 302.0  365.9  438.3  136.3
-   func, bist  ``clk``     TT     13,713 --     281.2  --     --
-   func, bist  ``clk``     FF     13,713 194.7  235.7  296.5  101.8
-   func, bist  ``reg_clk`` SS     121    135.3  137.1  141.5  6.2
-   func, bist  ``reg_clk`` TT     121    --     101.7  --     --
-   func, bist  ``reg_clk`` FF     121    80.6   82.1   85.6   5.0
-   shift       both        SS     13,834 302.0  365.9  438.3  136.3
-   shift       both        FF     13,834 194.7  235.6  296.5  101.8
+   func, bist  ``clk``     SS     13,713 329.4  373.0  459.2  129.8
+   func, bist  ``clk``     TT     13,713 --     286.7  --     --
+   func, bist  ``clk``     FF     13,713 208.7  240.6  315.3  106.5
+   func, bist  ``reg_clk`` SS     121    131.7  133.6  138.2  6.4
+   func, bist  ``reg_clk`` TT     121    --     99.3   --     --
+   func, bist  ``reg_clk`` FF     121    78.5   80.2   83.8   5.2
+   shift       both        SS     13,834 329.4  373.2  459.2  129.8
+   shift       both        FF     13,834 208.7  240.6  315.3  106.5
    =========== =========== ====== ====== ====== ====== ====== ======
 
 The SS and FF rows come from the flow's clock report of the final database
@@ -157,10 +159,11 @@ and the TT means from the sign-off run, which reports no minimum or maximum
 there. In shift both domains run from ``clk``: the test clock is tapped from
 the ``clk`` tree ahead of its leaves, so the register domain arrives among
 the core flops (R1 tapped it after the whole tree, about 440 ps behind). In
-func and bist the worst of the 358 ``clk`` port registers is 64.6, 56.0 and
-52.3 ps from the mean at SS, TT and FF, over the specification's 47.05 ps
-(the result skid buffer ``u_pack.entry`` is latest), and the worst of the
-76 ``reg_clk`` port registers 3.7, 3.4 and 3.2 ps.
+func and bist the worst of the 358 ``clk`` port registers is 74.8, 71.2 and
+72.9 ps from the mean at SS, TT and FF, over the specification's 47.05 ps
+(the loader's ``u_loader.entry`` at the west edge is latest), and the worst
+of the 76 ``reg_clk`` port registers 3.5, 3.2 and 2.9 ps. A chip register
+that faces the sample inputs must allow for that spread until it is closed.
 
 4.2 Macro clock lead
 --------------------
@@ -172,14 +175,14 @@ Table 4.2 gives the lead (the launching flops' mean arrival less the
 macro's) and the macro clock arrival, from the flow's clock report of the
 final database, which covers SS and FF only.
 
-.. table:: Table 4.2 Macro clock lead and arrival, run R4 final database (ps)
+.. table:: Table 4.2 Macro clock lead and arrival, run R5 final database (ps)
 
    ============ ====== ============== ============== ============== ==============
    macros       count  lead SS        lead FF        arrival SS     arrival FF
    ============ ====== ============== ============== ============== ==============
-   ``u_ubuf``   8      54.6 to 98.4   47.2 to 79.9   307.4 to 351.2 187.3 to 220.0
-   ``u_corr``   12     -20.5 to 45.3  -2.9 to 39.2   336.4 to 379.0 203.9 to 234.2
-   ``u_sgr``    4      27.0 to 37.7   25.3 to 35.2   313.7 to 361.7 191.7 to 214.6
+   ``u_ubuf``   8      88.7 to 116.9  87.3 to 103.7  312.9 to 341.1 191.1 to 207.5
+   ``u_corr``   12     -27.9 to 64.4  -11.0 to 53.0  329.4 to 389.4 195.4 to 242.4
+   ``u_sgr``    4      38.1 to 53.0   29.8 to 44.2   312.7 to 356.2 191.3 to 213.2
    ============ ====== ============== ============== ============== ==============
 
 5 Resets
@@ -246,10 +249,10 @@ clock is timed. Table 7.1 gives the chains.
    =========== ======== ============== ===================
    R1          16       13,495         843 to 844
    P5          16       13,468         841 to 842
-   R4          16       13,830         864 to 865
+   R4, R5      16       13,830         864 to 865
    =========== ======== ============== ===================
 
-A full load of the R4 chains takes 865 shift cycles (4.33 us at 200 MHz).
+A full load of the R5 chains takes 865 shift cycles (4.33 us at 200 MHz).
 ``SDFHx1`` has only an inverted output, and the chains invert between some
 flops. The hand-off carries the chain order of its own netlist as a text
 view. A header line per chain gives its length and whether ``scan_out`` is
@@ -338,7 +341,7 @@ registers answer within 12 ``reg_clk`` cycles while ``clk`` runs.
    at the end of the run as after a core reset.
 
 ``bist_done`` and ``bist_fail`` give the same result on pins and hold until
-the next start or core reset. In the gate-level BIST runs of the R4 sign-off
+the next start or core reset. In the gate-level BIST runs of the R5 sign-off
 (12 runs on the final netlist, some with a macro fault planted) a run took 2,571 ``clk`` cycles, 2.42 us
 at 941 ps, against the specification's 40,000. The interface specification,
 table 3.2, is the reference for the register map.
@@ -351,7 +354,7 @@ the activity of the ``workload`` bench run (two superblocks at full rate,
 ``clk`` at 941 ps, ``reg_clk`` at 10 ns, all pins annotated). Table 10.1
 gives the result.
 
-.. table:: Table 10.1 Power in func mode at TT, run R4 sign-off (mW)
+.. table:: Table 10.1 Power in func mode at TT, run R5 sign-off (mW)
 
    ============================ ==========
    part                         power
@@ -359,8 +362,8 @@ gives the result.
    macros                       153.0
    combinational cells          16.4
    sequential cells             14.7
-   clock network                16.6
-   total                        200.7
+   clock network                17.8
+   total                        201.9
    of which leakage             3.3
    ============================ ==========
 

@@ -588,7 +588,7 @@ arrives together with the flops that launch its enable. A single gate of
 250 ps earlier than those flops (run R3).
 
 The tree builder balances the clones' subtrees against the leaves of free
-flops only coarsely, and left 124 ps of skew at SS with port registers up to
+flops only coarsely, and left 143 ps of skew at SS with port registers up to
 56 ps after the mean arrival (run R4). After the tree is built, each branch
 (a clone, or a leaf buffer that drives only flops) is brought to the mean
 arrival of all registers at SS. An early branch gets delay buffers at its
@@ -596,7 +596,11 @@ input, and a late one is fed from an earlier net of the free tree within
 40 um. Port budgets count from that mean, and sign-off holds the registers
 on port paths within 5% of the period (47 ps) of it at every corner. Free leaves span at most 30 um, because
 a leaf 65 um across reached 104.5 ps of clock-pin slew at TT once routed
-(run R4).
+(run R4). The balancing works on the clock tree stage's wire estimate, and
+in run R5 one upper net of the free tree at the west edge read far faster
+there than once routed, which left the loader's port registers 75 ps late
+(runs record, section 2.22). Balancing again on global-route parasitics is
+planned for the next run.
 
 12.3 Memory BIST
 ----------------

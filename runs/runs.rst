@@ -58,9 +58,22 @@ R4   frozen RTL,    GDS without ECO,   -20.3      -132.2     -20.3     -132.2   
 R4   frozen RTL,    threshold-swap     5.1        0.0        5.1       0.0       -5.9       0         100        148,417
      selects kept   ECO, whole                                                           (shift)             (M7.W.2)
                     sign-off
+R5   R4 with the    detailed place,    1.2        0.0        --        --        --         --        --         129,422
+     fixes of 2.21  scan enable tree
+R5   R4 with the    clock tree,        -26.2      -1,412.2   --        --        -38.0      --        --         138,110
+     fixes of 2.21  balanced branches
+R5   R4 with the    shift repair,      --         --         --        --        0.0        --        --         139,172
+     fixes of 2.21  domain links                                                 (shift)
+R5   R4 with the    global route,      -17.5      -295.3     --        --        -25.1      0         --         147,448
+     fixes of 2.21  repaired
+R5   R4 with the    detailed route     --         --         --        --        --         --        0          147,448
+     fixes of 2.21                                                                                   (router)
+R5   R4 with the    threshold-swap     5.3        0.0        5.3       0.0       -17.1      0         0          147,448
+     fixes of 2.21  ECO, whole
+                    sign-off
 ==== ============== ================== ========== ========== ========= ========= ========== ========= ========== =========
 
-The last two R4 rows are the sign-off's own figures (extracted parasitics,
+The last two R4 rows and the last R5 row are the sign-off's own figures (extracted parasitics,
 timed by mode, TNS summed over the failing endpoints), and their hold column
 is the worst of every mode and corner. The R1 and R2 rows are timed with the flow's merged SDC, which holds every mode's
 paths to the core period, so their func columns stand for all modes; their
@@ -699,3 +712,188 @@ gate-clone subtrees balanced in a new clock tree stage (port skew 64.6 ps
 against 47.05, 31 clock pins over 60 ps at TT), and M7 straps within the
 640 nm rule in a new floorplan stage. Power in func at TT was 200.7 mW
 (153.0 of it the macros, estimates) and the IR drop 2.12% on VSS.
+
+2.21 R5: causes of the R4 sign-off failures, fixed from the floorplan
+---------------------------------------------------------------------
+
+Run R5 repeats R4 from the floorplan with the same synthesis netlist and a
+fix for each class that R4's sign-off left open (section 2.20):
+
+=================================== =============================================
+R4 failure                          fix in R5
+=================================== =============================================
+M7.W.2, 100 markers on the 1.088    M7 straps of 0.544 um every 2.7 um, the same
+um M7 straps                        metal at half the pitch
+shift setup -25.6 ps, scan_en       own scan enable tree at placement (24
+through a chain of 56 buffers       enables a leaf buffer, 8 buffers a level)
+77-load BIST compare net, 378 ps    nets split at 32 loads by the electrical
+at FF                               repair of every stage
+port skew 64.6 ps, core skew 136    branch balancing after the tree (delay
+ps at SS                            buffers on early branches, earlier taps for
+                                    late ones)
+104.5 ps clock-pin slew at TT on    free leaves at most 30 um across (was 60)
+a leaf 65 um across; the func
+hold miss at FF on the same leaf
+shift hold -5.9 ps on 10 links      cross-domain chain links repaired again
+between the domains                 with the 14 ps hold margin
+=================================== =============================================
+
+The placement reached the same timing as R4's and 681 more cells::
+
+    Scan enable tree: 13857 enables, 562 placement buffers removed
+    Scan enable tree: level 0, 578 buffers of BUFx4f_ASAP7_75t_L
+    Scan enable tree: level 1, 73 buffers of BUFx12f_ASAP7_75t_L
+    Scan enable tree: level 2, 10 buffers of BUFx12f_ASAP7_75t_L
+    Scan enable tree: level 3, 2 buffers of BUFx12f_ASAP7_75t_L
+    worst slack max 1.2
+    Placement: 129422 standard cells, 341 SLVT (0.3%)
+
+The 562 buffers came from the timing-driven global placement, whose own
+electrical repair had already chained the enables for slew.
+
+The balancing moved 402 branches towards the registers' mean arrival::
+
+    CTS balance: registers 326.0 to 438.2 ps at SS, mean 384.8 ps
+    CTS balance: 402 branches, 173 delayed, 138 fed earlier, 90 topped up, 324 buffers of 17.2 ps
+    CTS balance: registers 341.4 to 443.9 ps at SS, mean 393.9 ps
+
+Table 2.21 compares the clock tree stage with R4's (flow estimate, M5 clock
+wires).
+
+=============================== =============== ===============
+after the tree and repair       R4              R5
+=============================== =============== ===============
+setup at SS (ps)                -22.0           -26.2
+hold at FF (ps)                 -30.0           -38.0
+hold buffers                    2,927           3,088
+core skew SS / FF (ps)          143 / 104       98 / 66
+port registers from the mean,   +12.6 to +56.0  -25.6 to +13.0
+SS (ps)
+port registers from the mean,   -1.8 to +40.0   -16.7 to +11.6
+FF (ps)
+standard cells                  138,076         138,110
+=============================== =============== ===============
+
+The port registers now stand within the sign-off's 47.05 ps of the mean on
+this estimate, but the core skew fell by a third only and the hold buffers
+did not fall. The balancing moves each branch once and its second pass only
+tops up early ones, so a branch that a changed load made late stays late:
+lane clones on ``clknet_leaf_15_clk`` found no earlier net within 40 um and
+stayed 45 ps late, and the two leaves left on ``clknet_3_5_0_clk_regs``
+(``u_div.quo_out``, ``u_pack.unit_desc``) ended 42 ps early, for a cause not
+traced. On the tree of R4's clock tree stage, a version that repeats the
+passes until no branch moves (four passes, 554 buffers) took the skew at SS
+from 68 to 51 ps in a scratch session; it is not in the flow yet.
+
+In shift the test clock tap brought the register domain to 4.4 ps from the
+core at FF, the hold repair with real misses took 915 buffers, and the new
+pass over the links between the domains took 147 more::
+
+    shift before repair    ff  setup WNS    184.3 ps   hold WNS    -59.8 ps   TNS    -5120.7 ps
+    shift after repair     ff  setup WNS    175.9 ps   hold WNS      0.0 ps   TNS        0.0 ps
+    outside the core       ff  setup WNS    175.9 ps   hold WNS     14.0 ps   TNS        0.0 ps
+
+Its first version released the exception on the core links with
+``unset_path_exceptions`` and was ended by the machine's memory limit in
+that command; the exception now stays to the end of the session.
+
+2.22 R5: global route
+---------------------
+
+Global routing left no overflow, and the stage took 86 minutes (R4: 116).
+The balanced tree needed 472 hold buffers here, against 5,881 in R4::
+
+    Global route ss: setup WNS -96.2 ps, TNS -30995.7 ps, hold WNS -42.2 ps
+    Global route ff: setup WNS 215.4 ps, TNS 0.0 ps, hold WNS -70.2 ps
+    [INFO RSZ-0032] Inserted 472 hold buffers.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    ss   setup WNS    -17.5 ps   TNS     -295.3 ps   hold WNS     14.6 ps
+    ff   setup WNS    224.3 ps   TNS        0.0 ps   hold WNS    -25.1 ps
+    standard cells   147448
+
+Table 2.22 compares the stage with R4's.
+
+=============================== =============== ===============
+after global route and repair   R4              R5
+=============================== =============== ===============
+setup at SS (ps)                -34.7           -17.5
+hold at FF (ps)                 +11.4           -25.1
+hold buffers in the stage       5,881           472
+core skew SS / FF (ps)          160 / 118       126 / 117
+port registers from the mean,   +17.1 to +64.9  -24.9 to +84.4
+SS (ps)
+standard cells                  148,417         147,448
+=============================== =============== ===============
+
+On global-route parasitics the port registers of the loader came out
+84 ps late. They hang on 16 free leaves at the west edge that one tree net
+(``clknet_3_0_0_clk_regs``) feeds from 30 to 47 um away, with 93 um of
+bounding box. The 30 um leaves gave the upper levels of the free tree more
+loads, and the M5 wire estimate of the clock tree stage read this net far
+faster than its global route, so the balancing saw no late branch there.
+The hold miss that the repair left (``u_loader.part_chroma/SI``, -25.1 ps at
+FF) is a chain link into the same leaves. Balancing once more on
+global-route parasitics, before the repair of that stage, is the fix that
+these figures support; it needs a new global route and was not made in R5.
+Detailed routing was started from this database, since setup was within
+the stage's threshold and every other class was better than in R4.
+
+2.23 R5: detailed route
+-----------------------
+
+The detailed route ran with the same six threads as R4's and finished
+20 minutes sooner, with 0 violations after five iterations::
+
+    iteration 0   30 min 26 s   26,648 violations
+    iteration 1   43 min 39 s    3,062
+    iteration 2   23 min 26 s    1,868
+    iteration 3   10 min 47 s       43
+    iteration 4       21 s           0
+    [INFO DRT-0267] cpu time = 10:27:59, elapsed time = 01:48:44, memory = 37157.11 (MB), peak = 40771.53 (MB)
+    Total wire length = 850681 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+2.24 R5: whole sign-off
+-----------------------
+
+``make signoff`` ran the swap ECO, the finish stage and the sign-off at
+commit 20f6a9d, with ``--record`` (``runs/signoff.csv``). Three threshold
+swaps took func and bist setup at SS from -5.5 to +5.3 ps on the flow's
+extraction. The verdict::
+
+    SIGNOFF FAIL lre (not signed off): 24 passed; failed: drc; open: slack, clocks, electrical
+
+The DRC check fails only because its pending row no longer fails
+("nothing fails under the pending row lre:drc: remove the row"), and the row
+was removed after the run. Power in func at TT was 201.9 mW, 153.0 of it the
+macros. Table 2.24 gives the
+worst slack of each mode and corner.
+
+====== ====== ========== ==========
+mode   corner setup      hold
+====== ====== ========== ==========
+func   SS     5.3        11.2
+func   TT     163.9      0.7
+func   FF     222.0      -17.1
+bist   SS     5.3        11.2
+bist   TT     163.9      0.7
+bist   FF     222.0      -17.1
+shift  SS     72.5       11.1
+shift  TT     172.2      2.1
+shift  FF     230.1      -17.1
+====== ====== ========== ==========
+
+Against R4, shift setup (-25.6 to +72.5 ps), DRC (100 markers to none) and
+the BIST compare net are closed, and func hold at FF moved from one endpoint
+at -1.3 ps to five chain links at -17.1 ps. Those links, the port-register
+skew of 74.8 ps (61 of 358 registers over 47.05) and the clock-pin slew of
+116.2 ps on 14 pins all sit on the west-edge leaves of section 2.22, and the
+slew check's 9 pins over 320 ps are the inputs of those leaves and one chain
+link (worst 331 ps at FF). Static IR drop was 1.80% on VSS (12.6 mV) and 1.56% on VDD (10.9 mV) with 495 and 500 feed
+points. The own checks of the final layout passed: floorplan, chains, cells
+(340 of 340 clock gates on ``scan_en``, SLVT 4.5%), the scan shift
+simulation and the four-state simulation.
+
+The next run needs a new clock tree stage: the branch balancing repeated
+until no branch moves, upper tree nets held to a bounded load, and the
+balance taken again on global-route parasitics before that stage's repair.

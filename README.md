@@ -12,7 +12,7 @@ below and the open items are listed in `signoff/pending`.
 
 ## Layout
 
-Final layout of run R4 (standard cells and fill in light blue, registers in
+Final layout of run R5 (standard cells and fill in light blue, registers in
 dark blue, macros in orange): unit buffer row in the middle, correlation
 banks to the north, self-guided macros to the south, the monitor keep-out
 empty at the southwest corner.
@@ -21,47 +21,49 @@ empty at the southwest corner.
 
 ## Targets and results
 
-The table gives each target against the whole sign-off of run R4 (the
+The table gives each target against the whole sign-off of run R5 (the
 current flow, routed to GDS with the threshold-swap ECO, `make signoff` at
-commit 14843cc, SIGNOFF OPEN: every failure is on the pending list, figures in `runs/signoff.csv`) and of the
-earlier run R1 (`runs/runs.rst`, section 2.7 for R1 and sections 2.15 to
-2.20 for R4). Every timing,
-power and IR figure rests on the typical-only SRAM views and is an estimate.
+commit 20f6a9d, SIGNOFF FAIL only because the pending DRC row no longer
+fails, with every other failure on the pending list; figures in
+`runs/signoff.csv`) and of the previous run R4 (`runs/runs.rst`, sections
+2.15 to 2.20 for R4 and 2.21 to 2.24 for R5). Every timing, power and IR
+figure rests on the typical-only SRAM views and is an estimate.
 
-| target | specification | R4, sign-off | R1, sign-off |
+| target | specification | R5, sign-off | R4, sign-off |
 |---|---|---|---|
-| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +5.1 ps (15 threshold swaps on the routed database) | -14.4 ps |
-| hold, func and bist | >= 0 at SS, TT and FF | +10.4 / +9.0 / -1.3 ps (one endpoint at FF) | -0.4 / -3.5 / -8.6 ps |
-| scan shift at 200 MHz | setup and hold >= 0 | setup -25.6 ps (`scan_en` tree), hold -5.9 ps at FF (10 chain links) | hold -498.5 ps, removal -545.6 ps |
-| port-register skew | <= 47.05 ps (5% of the period) | 64.6 ps SS, 56.0 TT, 52.3 FF (`clk` port registers) | -- |
-| clock-pin slew at TT | <= 60 ps | 104.5 ps on 31 pins behind one gate | 154.6 ps on 84 pins |
-| slew, capacitance, fanout | slew <= 320 ps | 27 pins over at SS, 35 at FF, worst 378.5 ps, all on one 77-load net | 18 pins, 341.7 ps |
-| core skew (own report) | -- | 136 ps SS, 102 ps FF | 92 ps SS |
+| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +5.3 ps (3 threshold swaps on the routed database) | +5.1 ps |
+| hold, func and bist | >= 0 at SS, TT and FF | +11.2 / +0.7 / -17.1 ps (5 chain links into the loader at FF) | +10.4 / +9.0 / -1.3 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | setup +72.5 ps; hold -17.1 ps at FF on the same 5 links | setup -25.6 ps, hold -5.9 ps at FF |
+| port-register skew | <= 47.05 ps (5% of the period) | 74.8 ps SS, 71.2 TT, 72.9 FF (`clk` port registers of the loader) | 64.6 / 56.0 / 52.3 ps |
+| clock-pin slew at TT | <= 60 ps | 116.2 ps on 14 pins at the west edge | 104.5 ps on 31 pins |
+| slew, capacitance, fanout | slew <= 320 ps | 2 pins over at SS, 7 at FF, worst 331 ps, on west-edge clock leaf inputs and one chain link | 35 pins, 378.5 ps |
+| core skew (own report) | -- | 130 ps SS, 107 ps FF | 136 ps SS, 102 ps FF |
 | throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles (bench, RTL and netlists) | 109,123 cycles |
 | BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles, final netlist, every macro passes | 2,571 cycles |
-| static IR drop | <= 3% per rail | VSS 2.12% (14.8 mV), VDD 1.60% | VSS 4.86%, VDD 2.9% |
-| SLVT share | <= 35% of cells | 5.5% | 3.8% |
-| scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong | 16 of 843 to 844 |
-| standard cells (estimate) | about 50,000 | 127,123 at synthesis, 148,417 routed | 124,920 and 139,889 |
-| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.9% routed | same die |
-| routing and DRC | no violation, signals on M1 to M7 | 0 router markers, LVS passes, DRC: 100 markers of M7.W.2 on the M7 straps | DRC and LVS pass |
-| netlist against RTL | proved equal | equiv and rtl pass | rtl failed on register names |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF OPEN (drc, slack, clocks, electrical pending) | SIGNOFF FAIL |
+| static IR drop | <= 3% per rail | VSS 1.80% (12.6 mV), VDD 1.56% (10.9 mV) | VSS 2.12%, VDD 1.60% |
+| SLVT share | <= 35% of cells | 4.5% | 5.5% |
+| scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong | 16 of 864 to 865 |
+| standard cells (estimate) | about 50,000 | 127,123 at synthesis, 147,448 routed | 127,123 and 148,417 |
+| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.6% routed | 58.9% routed |
+| routing and DRC | no violation, signals on M1 to M7 | 0 router markers, DRC and LVS pass | 100 markers of M7.W.2 |
+| netlist against RTL | proved equal | equiv and rtl pass | pass |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL (drc only for its stale pending row; slack, clocks, electrical pending) | SIGNOFF OPEN |
 
 The design is **not signed off**, and release 1.0 has not been made. The
-hand-off views were built from the R4 final database by `make handoff` and
-passed its own check; they are not a release.
+hand-off views were built from the R5 final database by `make handoff`;
+they are not a release.
 
 The RTL is frozen at commit 4a88c33 (specification, section 15.3). The cell
 count is well above the plan's estimate; section 15.1 of the specification
-explains why, and it stays below the sign-off's size ceiling. R4 differs
-from R1 in the flow only: synthesis keeps the register copies that it used
-to merge, the clock gates are cloned to one leaf each, hold margins are set
-per stage, the test clock tap is measured, the M7 straps are wider and
-denser, routing is split into a global and a detailed stage, and threshold
-swaps on the routed database repair setup. What is left needs buffers or a
-new floorplan and clock tree stage, and is listed with its cause in
-`signoff/pending`.
+explains why, and it stays below the sign-off's size ceiling. R5 differs
+from R4 in the flow only: M7 straps within the M7.W.2 width rule, a
+`scan_en` tree built at placement, nets split at 32 loads, clock tree
+branches balanced to the mean register arrival, free leaves at most 30 um
+across, and a second shift hold pass over the links between the register
+domain and the core. That closed DRC, shift setup and the BIST compare
+slew. What is left comes from one net of the free clock tree at the west
+edge, which the clock tree stage's wire estimate read as fast, and is
+listed with its cause in `signoff/pending`.
 
 ## Tools
 
