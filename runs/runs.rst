@@ -857,7 +857,7 @@ The detailed route ran with the same six threads as R4's and finished
 -----------------------
 
 ``make signoff`` ran the swap ECO, the finish stage and the sign-off at
-commit 20f6a9d, with ``--record`` (``runs/signoff.csv``). Three threshold
+commit 3bbfbd9, with ``--record`` (``runs/signoff.csv``). Three threshold
 swaps took func and bist setup at SS from -5.5 to +5.3 ps on the flow's
 extraction. The verdict::
 

@@ -23,7 +23,7 @@ empty at the southwest corner.
 
 The table gives each target against the whole sign-off of run R5 (the
 current flow, routed to GDS with the threshold-swap ECO, `make signoff` at
-commit 20f6a9d, SIGNOFF FAIL only because the pending DRC row no longer
+commit 3bbfbd9, SIGNOFF FAIL only because the pending DRC row no longer
 fails, with every other failure on the pending list; figures in
 `runs/signoff.csv`) and of the previous run R4 (`runs/runs.rst`, sections
 2.15 to 2.20 for R4 and 2.21 to 2.24 for R5). Every timing, power and IR
