@@ -897,3 +897,15 @@ simulation and the four-state simulation.
 The next run needs a new clock tree stage: the branch balancing repeated
 until no branch moves, upper tree nets held to a bounded load, and the
 balance taken again on global-route parasitics before that stage's repair.
+
+``make handoff`` then built the views from the R5 final database. Its check
+passed every item but one::
+
+    FAIL 20 connected drivers unannotated (clkbuf_leaf_19_clk/Y clkbuf_leaf_29_clk/Y ...), 0 partly, by lre_top.spef
+    ok   36 figures within 3 ps (worst 2.11 ps)
+    check_handoff: FAIL, 1 problems
+
+The 20 drivers are leaf buffers of the ``clk`` tree whose only loads, gate
+clones, the branch balancing fed from other nets. They are left driving
+nothing, cost area and clock power, and have no parasitics in the SPEF. The
+balancing must remove a buffer that it leaves without loads.

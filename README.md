@@ -50,8 +50,10 @@ figure rests on the typical-only SRAM views and is an estimate.
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL (drc only for its stale pending row; slack, clocks, electrical pending) | SIGNOFF OPEN |
 
 The design is **not signed off**, and release 1.0 has not been made. The
-hand-off views were built from the R5 final database by `make handoff`;
-they are not a release.
+hand-off views were built from the R5 final database by `make handoff`,
+and its own check failed on one item: 20 clock tree buffers whose loads the
+branch balancing fed from other nets drive nothing, and the SPEF has no
+entry for their outputs. The views are not a release.
 
 The RTL is frozen at commit 4a88c33 (specification, section 15.3). The cell
 count is well above the plan's estimate; section 15.1 of the specification
