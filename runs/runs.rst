@@ -865,7 +865,9 @@ extraction. The verdict::
 
 The DRC check fails only because its pending row no longer fails
 ("nothing fails under the pending row lre:drc: remove the row"), and the row
-was removed after the run. Power in func at TT was 201.9 mW, 153.0 of it the
+was removed after the run. The deck ran on 124 of the die's 616 windows, as
+the sign-off draws them, so the other windows were not checked in this run.
+Power in func at TT was 201.9 mW, 153.0 of it the
 macros. Table 2.24 gives the
 worst slack of each mode and corner.
 

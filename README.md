@@ -45,7 +45,7 @@ figure rests on the typical-only SRAM views and is an estimate.
 | scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong | 16 of 864 to 865 |
 | standard cells (estimate) | about 50,000 | 127,123 at synthesis, 147,448 routed | 127,123 and 148,417 |
 | outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.6% routed | 58.9% routed |
-| routing and DRC | no violation, signals on M1 to M7 | 0 router markers, DRC and LVS pass | 100 markers of M7.W.2 |
+| routing and DRC | no violation, signals on M1 to M7 | 0 router markers; DRC clean on the 124 of 616 windows that the sign-off's deck ran; LVS passes | 100 markers of M7.W.2 |
 | netlist against RTL | proved equal | equiv and rtl pass | pass |
 | sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL (drc only for its stale pending row; slack, clocks, electrical pending) | SIGNOFF OPEN |
 
