@@ -589,18 +589,31 @@ arrives together with the flops that launch its enable. A single gate of
 
 The tree builder balances the clones' subtrees against the leaves of free
 flops only coarsely, and left 143 ps of skew at SS with port registers up to
-56 ps after the mean arrival (run R4). After the tree is built, each branch
-(a clone, or a leaf buffer that drives only flops) is brought to the mean
-arrival of all registers at SS. An early branch gets delay buffers at its
-input, and a late one is fed from an earlier net of the free tree within
-40 um. Port budgets count from that mean, and sign-off holds the registers
-on port paths within 5% of the period (47 ps) of it at every corner. Free leaves span at most 30 um, because
-a leaf 65 um across reached 104.5 ps of clock-pin slew at TT once routed
-(run R4). The balancing works on the clock tree stage's wire estimate, and
-in run R5 one upper net of the free tree at the west edge read far faster
-there than once routed, which left the loader's port registers 75 ps late
-(runs record, section 2.22). Balancing again on global-route parasitics is
-planned for the next run.
+56 ps after the mean arrival (run R4). Port budgets count from the mean
+arrival of all registers, and sign-off holds the registers on port paths
+within 5% of the period (47 ps) of it at every corner. After the tree is
+built, the flow therefore works on it in two steps.
+
+First, a net of the tree whose worst load sees more slew at SS than a limit
+gets a repeater at the centre of its loads that lie more than 15 um from its
+driver. The limit is 120 ps for a trunk net that feeds buffers and gates,
+and 85 ps for a net that clocks flops, which stands for about 58 ps at TT
+(the tree buffer's output transition at SS is 1.46 times that at TT). In
+run R5 one trunk at the west edge fed 16 leaves 30 to 47 um from its buffer
+at 300 ps of slew, and those leaves came 85 ps late (runs record,
+section 2.22).
+
+Second, each branch (a clone, a leaf buffer that drives only flops, or the
+flops that share a net with other tree loads) is brought to the mean
+arrival at SS in up to five passes. An early branch gets delay buffers at
+its input. A late one is fed from an earlier point of the free tree within
+40 um, at most one new branch to a net in each pass, and the last pass only
+adds delay. The clock tree stage runs both steps on the placement estimate,
+and the global route stage runs them again on its own parasitics, since the
+placement estimate read the long trunks faster than they were once routed.
+Tree buffers that a moved feed leaves without loads are removed. Free
+leaves span at most 30 um, because a leaf 65 um across reached 104.5 ps of
+clock-pin slew at TT once routed (run R4).
 
 12.3 Memory BIST
 ----------------

@@ -16,10 +16,10 @@ finish: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 # Input stamps
 # ----------------------------------------------------------------------------
 BACKEND_INPUTS := flow/config.mk flow/backend_config.mk flow/clock_report.tcl $(SDC_FILES)
-CTS_INPUTS     := $(BACKEND_INPUTS) flow/cts.tcl flow/cluster.tcl
+CTS_INPUTS     := $(BACKEND_INPUTS) flow/cts.tcl flow/cluster.tcl flow/balance.tcl
 SHIFT_INPUTS   := $(BACKEND_INPUTS) flow/shift_repair.tcl
-ROUTE_INPUTS   := $(BACKEND_INPUTS) flow/route.tcl
-DROUTE_INPUTS  := $(BACKEND_INPUTS) flow/detail_route.tcl
+ROUTE_INPUTS   := $(BACKEND_INPUTS) flow/route.tcl flow/cluster.tcl flow/balance.tcl
+DROUTE_INPUTS  := $(BACKEND_INPUTS) flow/detail_route.tcl flow/cluster.tcl flow/balance.tcl
 ECO_INPUTS     := $(BACKEND_INPUTS) flow/eco.tcl
 FINISH_INPUTS  := $(BACKEND_INPUTS) flow/finish.tcl
 

@@ -32,14 +32,25 @@ export CTS_CLUSTER_UM    := 30
 export CTS_CLOCK_GATE    := ICGx5_ASAP7_75t_L
 export CLOCK_GATE_SINKS  := 32
 
-# Branch balancing after the tree: delay buffers of about 20 ps at SS, up to
-# eight a branch, and earlier taps within 40 um for late branches. Branches
-# within 10 ps of the registers' mean arrival are left alone.
+# Trunk nets run at 30 to 70 ps of slew at SS. One at 300 ps in run R5 put
+# its 16 leaves 85 ps late, so a trunk over 120 ps gets a repeater for its
+# far loads. A leaf net gets one over 85 ps at SS. BUFx12f's output
+# transition at SS is 1.46 times that at TT, so 85 ps stands for 58 ps at
+# TT, under the specification's clock-pin slew limit of 60 ps.
+export CLOCK_TRUNK_SLEW_PS   := 120
+export CLOCK_LEAF_SLEW_PS    := 85
+
+# Branch balancing after the tree and again at global route: delay buffers
+# of about 20 ps at SS, up to eight a branch, and earlier taps within 40 um
+# for late branches. Branches within 10 ps of the registers' mean arrival
+# are left alone. Four passes took the SS skew of run R4's tree from 68 to
+# 51 ps in a trial on the placement estimate. The fifth only adds delay.
 export BALANCE_BUFFER        := BUFx4f_ASAP7_75t_L
 export BALANCE_STEP_PS       := 20
 export BALANCE_TOLERANCE_PS  := 10
 export BALANCE_MAX_BUFFERS   := 8
 export BALANCE_TAP_RADIUS_UM := 40
+export BALANCE_PASSES        := 5
 
 # The macros capture their inputs with 55 ps of hold (50 ps and the 10%
 # derate). Their clock pins are hung on the register tree where it arrives

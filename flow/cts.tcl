@@ -88,14 +88,7 @@ puts "CTS: [dict size $macro_pins] macros taken off the clock for the build"
 # sink, and the register domain would be clocked a whole tree late in shift.
 # The input is cut off for the build and tapped afterwards where the clk tree
 # arrives one register-tree delay ahead of the flops.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
+source flow/balance.tcl
 
 set clock_net [[$block findBTerm clk] getNet]
 set test_clock_pin ""
@@ -130,7 +123,6 @@ puts "CTS: test clock input [[$test_clock_pin getInst] getName]/[[$test_clock_pi
 # split into clones, one for each placement cluster of at most
 # CLOCK_GATE_SINKS flops, that share its enable and test enable. Each clone
 # stands at the centre of its cluster and drives it as one leaf net.
-source flow/cluster.tcl
 
 set gate_master [[ord::get_db] findMaster $::env(CTS_CLOCK_GATE)]
 set gate_sinks $::env(CLOCK_GATE_SINKS)
@@ -208,40 +200,35 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Arrivals and taps on the built tree
+# Repeaters and branch balancing
 # ----------------------------------------------------------------------------
-proc tree_arrival {pin corner} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times clk $corner]} {
-    return ""
-  }
-  return [expr {[dict get $times clk $corner] * 1e12}]
+# The tree builder balances the gate clones' subtrees against the free
+# leaves only coarsely. In run R4 the clones' subtrees arrived between 375
+# and 504 ps at SS, so port registers stood up to 64.6 ps from the mean
+# arrival (limit 47.05). The passes here work on the placement estimate.
+# The global route stage runs them again on its own parasitics.
+proc cts_begin_edit {} {
 }
 
-# Only nets of the free tree qualify: one behind a clock gate would stop its
-# loads with the gate's enable.
-proc free_taps {corner} {
-  set taps {}
-  set nets [list [$::block findNet clk]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-      if {[string match macro_clkbuf_* [$inst getName]]} continue
-      set output [$inst findITerm Y]
-      if {[$output getNet] eq "NULL"} continue
-      lappend nets [$output getNet]
-      set arrival [tree_arrival [get_pins [$inst getName]/Y] $corner]
-      if {$arrival eq ""} continue
-      lassign [$inst getLocation] x y
-      lappend taps [list [$output getNet] $arrival [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-    }
-  }
-  return $taps
+proc cts_end_edit {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
 }
 
+set balance_prefix cts
+set balance_master [[ord::get_db] findMaster $::env(BALANCE_BUFFER)]
+set balance_leaf_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+set balance_count 0
+sta::worst_slack_cmd max
+set repeaters [repeat_slow_nets $::env(CLOCK_TRUNK_SLEW_PS) $::env(CLOCK_LEAF_SLEW_PS) [[ord::get_db] findMaster $::env(CTS_BUFFERS)]]
+cts_end_edit
+balance_branches CTS ss cts_begin_edit cts_end_edit
+puts "CTS: $repeaters clock net repeaters, [remove_idle_clock_buffers] idle tree buffers removed"
+cts_end_edit
+
+# ----------------------------------------------------------------------------
+# Taps for macros and the test clock
+# ----------------------------------------------------------------------------
 proc nearest_tap {taps x y target} {
   set best ""
   set best_cost 1e9
@@ -260,212 +247,6 @@ proc nearest_tap {taps x y target} {
   }
   return $best
 }
-
-# ----------------------------------------------------------------------------
-# Branch balancing
-# ----------------------------------------------------------------------------
-# The tree builder balances the gate clones' subtrees against the free
-# leaves only coarsely. In run R4 the clones' subtrees arrived between 375
-# and 504 ps at SS and the free leaves of the southeast corner later still,
-# so port registers stood up to 64.6 ps from the mean arrival (limit 47.05).
-# Each branch, a gate clone or a leaf buffer that drives flops alone, is
-# brought to the registers' mean arrival at SS. An early branch gets delay
-# buffers at its input. A late one is fed from an earlier net of the free
-# tree nearby, with buffers for the difference.
-proc is_register {inst} {
-  return [regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]]
-}
-
-proc register_pins {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      } elseif {[is_register $inst]} {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $pins
-}
-
-# {input iterm, output net, register clock pins} of each branch
-proc tree_branches {} {
-  set found {}
-  set nets [list [$::block findNet clk]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set flops {}
-    set leaf 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-          lappend found [list $iterm $gated [register_pins $gated]]
-        }
-        set leaf 0
-      } elseif {[string match BUF* $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-        set leaf 0
-      } elseif {[is_register $inst]} {
-        lappend flops "[$inst getName]/[[$iterm getMTerm] getName]"
-      } else {
-        set leaf 0
-      }
-    }
-    set driver [net_driver $net]
-    if {$leaf && [llength $flops] && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      lappend found [list [$driver findITerm A] $net $flops]
-    }
-  }
-  return $found
-}
-
-proc mean_arrival {pins corner} {
-  set values {}
-  foreach name $pins {
-    set arrival [tree_arrival [get_pins $name] $corner]
-    if {$arrival ne ""} {
-      lappend values $arrival
-    }
-  }
-  if {![llength $values]} {
-    return ""
-  }
-  return [mean $values]
-}
-
-proc register_mean {corner} {
-  set values {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
-    lappend values [expr {[dict get $corners $corner] * 1e12}]
-  }
-  return [list [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
-}
-
-proc delay_branch {iterm count} {
-  lassign [[$iterm getInst] getLocation] x y
-  set net [$iterm getNet]
-  $iterm disconnect
-  for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $::block $::balance_master balance_buf_$::balance_count]
-    set output [odb::dbNet_create $::block balance_clk_$::balance_count]
-    $output setSigType CLOCK
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    set net $output
-    incr ::balance_count
-  }
-  $iterm connect $net
-}
-
-set balance_master [[ord::get_db] findMaster $::env(BALANCE_BUFFER)]
-set balance_count 0
-set tolerance $::env(BALANCE_TOLERANCE_PS)
-set step $::env(BALANCE_STEP_PS)
-set most $::env(BALANCE_MAX_BUFFERS)
-
-sta::worst_slack_cmd max
-lassign [register_mean ss] low target high
-puts [format "CTS balance: registers %.1f to %.1f ps at SS, mean %.1f ps" $low $high $target]
-
-set branches [tree_branches]
-set taps [free_taps ss]
-set early {}
-set retapped 0
-foreach branch $branches {
-  lassign $branch iterm output pins
-  set arrival [mean_arrival $pins ss]
-  if {$arrival eq ""} continue
-  if {$arrival < $target - $tolerance} {
-    set count [expr {min($most, round(($target - $arrival) / $step))}]
-    if {$count > 0} {
-      delay_branch $iterm $count
-      lappend early [list $branch $arrival $count]
-    }
-  } elseif {$arrival > $target + $tolerance} {
-    # Fed from the latest nearby net that is early enough
-    set input [tree_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] ss]
-    set wanted [expr {$input - ($arrival - $target)}]
-    lassign [[$iterm getInst] getLocation] x y
-    set x [expr {double($x) / $dbu}]
-    set y [expr {double($y) / $dbu}]
-    set best ""
-    set best_cost 1e9
-    foreach tap $taps {
-      lassign $tap net tap_arrival tap_x tap_y
-      if {$net eq $output || $net eq [$iterm getNet] || $tap_arrival > $wanted + $tolerance / 2.0} continue
-      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-      if {$distance > $::env(BALANCE_TAP_RADIUS_UM)} continue
-      set cost [expr {$wanted - $tap_arrival + 0.2 * $distance}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $tap
-      }
-    }
-    if {$best ne ""} {
-      $iterm disconnect
-      $iterm connect [lindex $best 0]
-      set count [expr {min($most, int(($wanted - [lindex $best 1]) / $step))}]
-      if {$count > 0} {
-        delay_branch $iterm $count
-      }
-      incr retapped
-    }
-  }
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-
-# The second pass tops up early branches with the delay that the first
-# pass measured for one buffer.
-set steps {}
-foreach entry $early {
-  lassign $entry branch before count
-  set after [mean_arrival [lindex $branch 2] ss]
-  if {$after ne ""} {
-    lappend steps [expr {($after - $before) / $count}]
-  }
-}
-if {[llength $steps]} {
-  set step [mean $steps]
-}
-lassign [register_mean ss] low target high
-set topped 0
-foreach branch $branches {
-  lassign $branch iterm output pins
-  set arrival [mean_arrival $pins ss]
-  if {$arrival eq "" || $arrival >= $target - $tolerance} continue
-  set count [expr {round(($target - $arrival) / $step)}]
-  if {$count > 0} {
-    delay_branch $iterm $count
-    incr topped
-  }
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-lassign [register_mean ss] low target high
-puts [format "CTS balance: %d branches, %d delayed, %d fed earlier, %d topped up, %d buffers of %.1f ps" \
-  [llength $branches] [llength $early] $retapped $topped $balance_count $step]
-puts [format "CTS balance: registers %.1f to %.1f ps at SS, mean %.1f ps" $low $high $target]
 
 # ----------------------------------------------------------------------------
 # Macro clock taps

@@ -14,6 +14,11 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 read_db $build/5_1_grt.odb
 read_guides $build/route.guide
 
+# Clock buffers that the balancing at global route left driving nothing
+source flow/balance.tcl
+set block [ord::get_db_block]
+puts "Detailed route: [remove_idle_clock_buffers] idle clock tree buffers removed"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_ROUTING_LAYERS)
 detailed_route -output_drc $reports/5_route_drc.rpt \

@@ -215,6 +215,54 @@ if {$step eq "shift"} {
   lappend summary {*}[slack_lines "swap kept"]
   lappend summary [format "%-18s cells given their old size again %d" swap $restored]
   lappend summary [format "%-18s threshold swaps %d" swap $swapped]
+
+  # Hold misses left at FF take slower thresholds on their own data path,
+  # the launching flop first (LVT to RVT gave 8.8 ps on a chain link of run
+  # R5, a hold buffer about 2 ps). A swap stays only where hold improves and
+  # every path through the cell keeps the setup margin. The paths are read
+  # out in full before the first swap, since a swap frees them.
+  set hold_swaps 0
+  foreach round {1 2} {
+    set work {}
+    foreach path [find_timing_paths -path_delay min -scenes [sta::find_scene ff] -slack_max 0 \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
+          lappend cells [get_cells -of_objects $pin]
+        }
+      }
+      lappend work [list [get_property $path endpoint] $cells]
+    }
+    if {![llength $work]} break
+    foreach entry $work {
+      lassign $entry endpoint cells
+      foreach cell $cells {
+        if {[get_property $endpoint slack_min] >= 0} break
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]
+            && ![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} continue
+        set before [get_property $endpoint slack_min]
+        $inst swapMaster [$db findMaster $slower]
+        set setup 1e9
+        foreach pin [get_pins -of_objects $cell] {
+          if {[sta::is_clock $pin]} continue
+          set slack [get_property $pin slack_max]
+          if {$slack ne "" && $slack < $setup} {
+            set setup $slack
+          }
+        }
+        if {$setup < $::env(ECO_SETUP_MARGIN_PS) || [get_property $endpoint slack_min] <= $before} {
+          $inst swapMaster [$db findMaster $master]
+        } else {
+          incr hold_swaps
+        }
+      }
+    }
+  }
+  lappend summary [format "%-18s hold swaps %d" swap $hold_swaps]
   set handle [open $reports/5_eco_summary.txt w]
   puts $handle [join $summary \n]
   close $handle
@@ -226,7 +274,7 @@ if {$step eq "shift"} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ne [dict get $before_masters [$inst getName]]} {
-      puts $handle "[$inst getName] $master"
+      puts $handle [list [$inst getName] $master]
     }
   }
   close $handle

@@ -98,6 +98,41 @@ proc report_slack {label} {
 report_slack "Global route"
 
 # ----------------------------------------------------------------------------
+# Clock balance on global-route parasitics
+# ----------------------------------------------------------------------------
+# The clock tree stage balanced on the placement estimate, which read the
+# long trunk to the west-edge leaves fast. In run R5 the loader's port
+# registers then stood 84 ps after the mean arrival at this stage.
+# Repeaters and balancing passes are repeated here on the routed estimate.
+# Tree buffers that the passes leave without loads are removed ahead of
+# detailed routing instead of here: a net destroyed in this session left the
+# estimate inconsistent, and repair_design stopped on EST-0104.
+source flow/balance.tcl
+
+proc route_begin_edit {} {
+  global_route -start_incremental
+}
+
+proc route_end_edit {} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+}
+
+set balance_prefix grt
+set balance_master [[ord::get_db] findMaster $::env(BALANCE_BUFFER)]
+set balance_leaf_master [[ord::get_db] findMaster $::env(CTS_BUFFERS)]
+set balance_count 0
+sta::worst_slack_cmd max
+route_begin_edit
+set repeaters [repeat_slow_nets $::env(CLOCK_TRUNK_SLEW_PS) $::env(CLOCK_LEAF_SLEW_PS) [[ord::get_db] findMaster $::env(CTS_BUFFERS)]]
+route_end_edit
+balance_branches Route ss route_begin_edit route_end_edit
+puts "Route: $repeaters clock net repeaters"
+report_slack "After clock balance"
+
+# ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 set_max_transition $::env(MAX_SLEW_PS) [current_design]
@@ -111,6 +146,11 @@ report_slack "After electrical repair"
 
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 4
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+
+# Hold buffers on scan links drive whole links alone. One such link left
+# 328 ps of slew at a scan input in run R5, so the electrical repair runs
+# again after them.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
