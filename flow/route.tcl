@@ -105,17 +105,22 @@ report_slack "Global route"
 # registers then stood 84 ps after the mean arrival at this stage.
 # Repeaters and balancing passes are repeated here on the routed estimate.
 # Tree buffers that the passes leave without loads are removed ahead of
-# detailed routing instead of here: a net destroyed in this session left the
-# estimate inconsistent, and repair_design stopped on EST-0104.
+# detailed routing instead of here, so that no net is destroyed under the
+# router's incremental mode.
 source flow/balance.tcl
 
 proc route_begin_edit {} {
   global_route -start_incremental
 }
 
+# The estimate from global routes leaves the nets that a script edited in
+# the estimator's list of stale nets, and the next repair then stops on
+# EST-0104 (inconsistent parasitics state). The placement estimate clears
+# that list, and the global-route estimate is taken over it.
 proc route_end_edit {} {
   detailed_placement
   global_route -end_incremental
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   sta::worst_slack_cmd max
 }
