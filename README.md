@@ -67,6 +67,15 @@ slew. What is left comes from one net of the free clock tree at the west
 edge, which the clock tree stage's wire estimate read as fast, and is
 listed with its cause in `signoff/pending`.
 
+Run R6 keeps R5's placement and changes the clock tree only: repeaters on
+tree nets with slow edges, balancing in up to five passes at the clock tree
+stage and again on global-route parasitics, and removal of tree buffers
+left without loads (specification, section 12.2). At global route it
+brought the loader's port registers from +84.4 ps to within -6.8 to
++11.8 ps of the mean arrival at SS, halved the core skew (55 ps SS, 61 ps
+FF) and met hold at both corners, with setup at -19.6 ps before detailed
+routing (`runs/runs.rst`, sections 2.25 and 2.26).
+
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD,
