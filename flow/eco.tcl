@@ -191,7 +191,8 @@ if {$step eq "shift"} {
       -match_cell_footprint -repair_tns 100 -max_passes 4
     set swapped 0
     set round_restored 0
-    foreach inst [$block getInsts] {
+    foreach cell [get_cells *] {
+      set inst [sta::sta_to_db_inst $cell]
       set name [$inst getName]
       set master [[$inst getMaster] getName]
       if {![dict exists $before_masters $name]} {
@@ -204,7 +205,7 @@ if {$step eq "shift"} {
       if {$old_function eq $new_function} {
         incr swapped
       } else {
-        $inst swapMaster [$db findMaster $old]
+        replace_cell $cell [lindex [get_lib_cells $old] 0]
         incr round_restored
       }
     }
@@ -216,16 +217,18 @@ if {$step eq "shift"} {
   lappend summary [format "%-18s cells given their old size again %d" swap $restored]
   lappend summary [format "%-18s threshold swaps %d" swap $swapped]
 
-  # Hold misses left at FF take slower thresholds on their own data path,
-  # the launching flop first (LVT to RVT gave 8.8 ps on a chain link of run
-  # R5, a hold buffer about 2 ps). A swap stays only where hold improves and
-  # every path through the cell keeps the setup margin. The paths are read
-  # out in full before the first swap, since a swap frees them.
+  # Hold misses left at any corner take slower thresholds on their own data
+  # path, the launching flop first (LVT to RVT gave 8.8 ps on a chain link of
+  # run R5, a hold buffer about 2 ps). A swap stays only where hold improves
+  # and every path through the cell keeps the setup margin. The paths are
+  # read out in full before the first swap, since a swap frees them. Cells
+  # change by replace_cell, which keeps the timer's graph in step: after
+  # swapMaster through the database, the same session read setup 11 ps
+  # better than a fresh one (run R6).
   set hold_swaps 0
   foreach round {1 2} {
     set work {}
-    foreach path [find_timing_paths -path_delay min -scenes [sta::find_scene ff] -slack_max 0 \
-                    -group_path_count 1000 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
       set cells {}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -240,12 +243,11 @@ if {$step eq "shift"} {
       lassign $entry endpoint cells
       foreach cell $cells {
         if {[get_property $endpoint slack_min] >= 0} break
-        set inst [sta::sta_to_db_inst $cell]
-        set master [[$inst getMaster] getName]
+        set master [get_property $cell ref_name]
         if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]
             && ![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} continue
         set before [get_property $endpoint slack_min]
-        $inst swapMaster [$db findMaster $slower]
+        replace_cell $cell [lindex [get_lib_cells $slower] 0]
         set setup 1e9
         foreach pin [get_pins -of_objects $cell] {
           if {[sta::is_clock $pin]} continue
@@ -255,13 +257,14 @@ if {$step eq "shift"} {
           }
         }
         if {$setup < $::env(ECO_SETUP_MARGIN_PS) || [get_property $endpoint slack_min] <= $before} {
-          $inst swapMaster [$db findMaster $master]
+          replace_cell $cell [lindex [get_lib_cells $master] 0]
         } else {
           incr hold_swaps
         }
       }
     }
   }
+  lappend summary {*}[slack_lines "hold swaps"]
   lappend summary [format "%-18s hold swaps %d" swap $hold_swaps]
   set handle [open $reports/5_eco_summary.txt w]
   puts $handle [join $summary \n]
