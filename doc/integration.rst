@@ -8,14 +8,14 @@ Nichel-LRE integration notes
 Nichel-LRE (top module ``lre_top``) is placed in the chip as one flat hard
 block of 271.026 x 216.810 um, with the core 1.35 um inside the die at the
 west and east edges and 1.08 um at the north and south edges. It holds 24
-SRAM macros and 147,448 standard cells (R5), runs its datapath on ``clk`` at
+SRAM macros and 147,490 standard cells (R6), runs its datapath on ``clk`` at
 1.0625 GHz (941 ps) and its register port on ``reg_clk`` at 100 MHz, and has
 three modes (func, bist and shift), 16 scan chains and memory BIST. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid.
 
-The block is not signed off. The measured figures come from run R5, the
+The block is not signed off. The measured figures come from run R6, the
 latest run routed to GDS, and from the whole sign-off run on its database
-(the run record, section 2.24), except where a table names an earlier run. Each table names its run, and its figures are to be replaced
+(the run record, section 2.28), except where a table names an earlier run. Each table names its run, and its figures are to be replaced
 by those of the first run that passes sign-off.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
@@ -139,19 +139,19 @@ Table 4.1 gives the clock arrival at the register clock pins from the
 the same trees. The port budgets of section 8.2 count from the mean arrival,
 and chip registers that face the block are balanced to it.
 
-.. table:: Table 4.1 Clock arrival at the register clock pins, run R5 final database (ps)
+.. table:: Table 4.1 Clock arrival at the register clock pins, run R6 final database (ps)
 
    =========== =========== ====== ====== ====== ====== ====== ======
    mode        domain      corner sinks  min    mean   max    skew
    =========== =========== ====== ====== ====== ====== ====== ======
-   func, bist  ``clk``     SS     13,713 329.4  373.0  459.2  129.8
-   func, bist  ``clk``     TT     13,713 --     286.7  --     --
-   func, bist  ``clk``     FF     13,713 208.7  240.6  315.3  106.5
-   func, bist  ``reg_clk`` SS     121    131.7  133.6  138.2  6.4
-   func, bist  ``reg_clk`` TT     121    --     99.3   --     --
-   func, bist  ``reg_clk`` FF     121    78.5   80.2   83.8   5.2
-   shift       both        SS     13,834 329.4  373.2  459.2  129.8
-   shift       both        FF     13,834 208.7  240.6  315.3  106.5
+   func, bist  ``clk``     SS     13,713 365.3  387.5  420.7  55.4
+   func, bist  ``clk``     TT     13,713 --     294.0  --     --
+   func, bist  ``clk``     FF     13,713 225.4  242.9  266.4  40.9
+   func, bist  ``reg_clk`` SS     121    131.7  133.1  138.3  6.6
+   func, bist  ``reg_clk`` TT     121    --     98.6   --     --
+   func, bist  ``reg_clk`` FF     121    78.1   79.4   83.5   5.4
+   shift       both        SS     13,834 365.3  387.8  428.6  63.3
+   shift       both        FF     13,834 225.4  243.0  266.4  40.9
    =========== =========== ====== ====== ====== ====== ====== ======
 
 The SS and FF rows come from the flow's clock report of the final database
@@ -159,30 +159,30 @@ and the TT means from the sign-off run, which reports no minimum or maximum
 there. In shift both domains run from ``clk``: the test clock is tapped from
 the ``clk`` tree ahead of its leaves, so the register domain arrives among
 the core flops (R1 tapped it after the whole tree, about 440 ps behind). In
-func and bist the worst of the 358 ``clk`` port registers is 74.8, 71.2 and
-72.9 ps from the mean at SS, TT and FF, over the specification's 47.05 ps
-(the loader's ``u_loader.entry`` at the west edge is latest), and the worst
-of the 76 ``reg_clk`` port registers 3.5, 3.2 and 2.9 ps. A chip register
-that faces the sample inputs must allow for that spread until it is closed.
+func and bist the worst of the 358 ``clk`` port registers is 29.2, 22.5 and
+17.8 ps from the mean at SS, TT and FF, within the specification's 47.05 ps,
+and the worst of the 76 ``reg_clk`` port registers 4.6, 4.2 and 3.8 ps.
 
 4.2 Macro clock lead
 --------------------
 
 The macro clock pins are hung on the ``clk`` tree ahead of the flops that
 drive the macro inputs, with a target lead of 50 ps at FF, to meet the
-macros' 55 ps input hold. They are the earliest clock pins of the block.
+macros' 55 ps input hold. In R6 one unit buffer macro is clocked 20.9 ps
+after its launching flops at SS, because its tap was chosen before the
+global route stage balanced the tree again (runs record, section 2.27).
 Table 4.2 gives the lead (the launching flops' mean arrival less the
 macro's) and the macro clock arrival, from the flow's clock report of the
 final database, which covers SS and FF only.
 
-.. table:: Table 4.2 Macro clock lead and arrival, run R5 final database (ps)
+.. table:: Table 4.2 Macro clock lead and arrival, run R6 final database (ps)
 
    ============ ====== ============== ============== ============== ==============
    macros       count  lead SS        lead FF        arrival SS     arrival FF
    ============ ====== ============== ============== ============== ==============
-   ``u_ubuf``   8      88.7 to 116.9  87.3 to 103.7  312.9 to 341.1 191.1 to 207.5
-   ``u_corr``   12     -27.9 to 64.4  -11.0 to 53.0  329.4 to 389.4 195.4 to 242.4
-   ``u_sgr``    4      38.1 to 53.0   29.8 to 44.2   312.7 to 356.2 191.3 to 213.2
+   ``u_ubuf``   8      -20.9 to 77.8  17.0 to 56.5   308.6 to 407.3 185.6 to 225.1
+   ``u_corr``   12     -8.6 to 70.4   -1.0 to 48.6   328.4 to 401.3 197.1 to 243.1
+   ``u_sgr``    4      14.8 to 50.5   20.3 to 36.8   337.2 to 374.1 205.1 to 222.2
    ============ ====== ============== ============== ============== ==============
 
 5 Resets

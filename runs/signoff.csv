@@ -1,16 +1,16 @@
 name,figure,value
 lre,bench_bist_cycles,2571
 lre,bench_sb_cycles,109123
-lre,cell_area_um2,18299.7
+lre,cell_area_um2,18314.7
 lre,core_area_um2,57596.2
 lre,die_area_um2,58761.1
 lre,excepted_endpoints,292
 lre,exceptions,17
-lre,hold_slack_ns,-0.017106
+lre,hold_slack_ns,-0.008405
 lre,max_delays_ns,0.941
 lre,period_ns,0.941
-lre,power_mw,201.921
-lre,setup_slack_ns,0.005343
+lre,power_mw,202.697
+lre,setup_slack_ns,-0.00412
 lre,synth_cells,128535
 lre,timed_endpoints,105280
-lre,wire_length_um,850681
+lre,wire_length_um,853327

@@ -12,7 +12,7 @@ below and the open items are listed in `signoff/pending`.
 
 ## Layout
 
-Final layout of run R5 (standard cells and fill in light blue, registers in
+Final layout of run R6 (standard cells and fill in light blue, registers in
 dark blue, macros in orange): unit buffer row in the middle, correlation
 banks to the north, self-guided macros to the south, the monitor keep-out
 empty at the southwest corner.
@@ -21,60 +21,51 @@ empty at the southwest corner.
 
 ## Targets and results
 
-The table gives each target against the whole sign-off of run R5 (the
-current flow, routed to GDS with the threshold-swap ECO, `make signoff` at
-commit 3bbfbd9, SIGNOFF FAIL only because the pending DRC row no longer
-fails, with every other failure on the pending list; figures in
-`runs/signoff.csv`) and of the previous run R4 (`runs/runs.rst`, sections
-2.15 to 2.20 for R4 and 2.21 to 2.24 for R5). Every timing, power and IR
-figure rests on the typical-only SRAM views and is an estimate.
+The table gives each target against the whole sign-off of run R6 (`make
+signoff` at commit 5ba8295, with the flow of 1e50f97 and the swap ECO of
+17f0f94; figures in `runs/signoff.csv`) and of the previous run R5 (commit
+3bbfbd9). The records are in `runs/runs.rst`, sections 2.21 to 2.24 for R5
+and 2.25 to 2.28 for R6. Every timing, power and IR figure rests on the
+typical-only SRAM views and is an estimate.
 
-| target | specification | R5, sign-off | R4, sign-off |
+| target | specification | R6, sign-off | R5, sign-off |
 |---|---|---|---|
-| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +5.3 ps (3 threshold swaps on the routed database) | +5.1 ps |
-| hold, func and bist | >= 0 at SS, TT and FF | +11.2 / +0.7 / -17.1 ps (5 chain links into the loader at FF) | +10.4 / +9.0 / -1.3 ps |
-| scan shift at 200 MHz | setup and hold >= 0 | setup +72.5 ps; hold -17.1 ps at FF on the same 5 links | setup -25.6 ps, hold -5.9 ps at FF |
-| port-register skew | <= 47.05 ps (5% of the period) | 74.8 ps SS, 71.2 TT, 72.9 FF (`clk` port registers of the loader) | 64.6 / 56.0 / 52.3 ps |
-| clock-pin slew at TT | <= 60 ps | 116.2 ps on 14 pins at the west edge | 104.5 ps on 31 pins |
-| slew, capacitance, fanout | slew <= 320 ps | 2 pins over at SS, 7 at FF, worst 331 ps, on west-edge clock leaf inputs and one chain link | 35 pins, 378.5 ps |
-| core skew (own report) | -- | 130 ps SS, 107 ps FF | 136 ps SS, 102 ps FF |
+| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | -4.1 ps on 4 endpoints (unit buffer macro 5 to correlation shadow registers) | +5.3 ps |
+| hold, func and bist | >= 0 at SS, TT and FF | -8.4 / -5.4 / +0.1 ps (lane accumulator chain links at SS and TT) | +11.2 / +0.7 / -17.1 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | setup +52.4 ps; hold -8.4 ps at SS on the same links | setup +72.5 ps; hold -17.1 ps at FF |
+| port-register skew | <= 47.05 ps (5% of the period) | 29.2 ps SS, 22.5 TT, 17.8 FF | 74.8 / 71.2 / 72.9 ps |
+| clock-pin slew at TT | <= 60 ps | 47.8 ps | 116.2 ps on 14 pins |
+| slew, capacitance, fanout | slew <= 320 ps | no pin over (worst 316.1 ps at SS) | 9 pins over, worst 331 ps |
+| core skew (sign-off) | -- | 63.3 ps | 130 ps SS (own report) |
 | throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles (bench, RTL and netlists) | 109,123 cycles |
 | BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles, final netlist, every macro passes | 2,571 cycles |
-| static IR drop | <= 3% per rail | VSS 1.80% (12.6 mV), VDD 1.56% (10.9 mV) | VSS 2.12%, VDD 1.60% |
-| SLVT share | <= 35% of cells | 4.5% | 5.5% |
-| scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong | 16 of 864 to 865 |
-| standard cells (estimate) | about 50,000 | 127,123 at synthesis, 147,448 routed | 127,123 and 148,417 |
-| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.6% routed | 58.9% routed |
-| routing and DRC | no violation, signals on M1 to M7 | 0 router markers; DRC clean on the 124 of 616 windows that the sign-off's deck ran; LVS passes | 100 markers of M7.W.2 |
+| static IR drop | <= 3% per rail | VSS 1.81% (12.6 mV), VDD 1.56% (10.9 mV) | VSS 1.80%, VDD 1.56% |
+| SLVT share | <= 35% of cells | 3.4% | 4.5% |
+| scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong | same |
+| standard cells (estimate) | about 50,000 | 127,123 at synthesis, 147,490 routed | 127,123 and 147,448 |
+| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.6% routed | same |
+| routing and DRC | no violation, signals on M1 to M7 | 0 router markers; DRC passes (0 judged markers); LVS passes | same |
 | netlist against RTL | proved equal | equiv and rtl pass | pass |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL (drc only for its stale pending row; slack, clocks, electrical pending) | SIGNOFF OPEN |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL (clocks and electrical only for their stale pending rows, since removed; slack pending) | SIGNOFF FAIL |
 
-The design is **not signed off**, and release 1.0 has not been made. The
-hand-off views were built from the R5 final database by `make handoff`,
-and its own check failed on one item: 20 clock tree buffers whose loads the
-branch balancing fed from other nets drive nothing, and the SPEF has no
-entry for their outputs. The views are not a release.
+The design is **not signed off**, and release 1.0 has not been made. What
+is left is slack: setup misses by 4.1 ps where one unit buffer macro's
+clock tap, chosen at the clock tree stage, arrives late after the balancing
+at global route, and hold misses by up to 8.4 ps on accumulator chain links
+at SS and TT. The swap ECO now also takes hold at every corner, which met
+hold on a copy of the R6 routed database but has not been through the
+sign-off (`runs/runs.rst`, section 2.27). The hand-off views were built from
+the R6 final database by `make handoff`, and its own check passed. They are
+not a release.
 
 The RTL is frozen at commit 4a88c33 (specification, section 15.3). The cell
 count is well above the plan's estimate; section 15.1 of the specification
-explains why, and it stays below the sign-off's size ceiling. R5 differs
-from R4 in the flow only: M7 straps within the M7.W.2 width rule, a
-`scan_en` tree built at placement, nets split at 32 loads, clock tree
-branches balanced to the mean register arrival, free leaves at most 30 um
-across, and a second shift hold pass over the links between the register
-domain and the core. That closed DRC, shift setup and the BIST compare
-slew. What is left comes from one net of the free clock tree at the west
-edge, which the clock tree stage's wire estimate read as fast, and is
-listed with its cause in `signoff/pending`.
-
-Run R6 keeps R5's placement and changes the clock tree only: repeaters on
-tree nets with slow edges, balancing in up to five passes at the clock tree
-stage and again on global-route parasitics, and removal of tree buffers
-left without loads (specification, section 12.2). At global route it
-brought the loader's port registers from +84.4 ps to within -6.8 to
-+11.8 ps of the mean arrival at SS, halved the core skew (55 ps SS, 61 ps
-FF) and met hold at both corners, with setup at -19.6 ps before detailed
-routing (`runs/runs.rst`, sections 2.25 and 2.26).
+explains why, and it stays below the sign-off's size ceiling. R6 keeps R5's
+placement and changes the clock tree only: repeaters on tree nets with
+slow edges, balancing in up to five passes at the clock tree stage and
+again on global-route parasitics, and removal of tree buffers left without
+loads (specification, section 12.2). That closed the port-register skew,
+the clock-pin slew, the slew limit and the hand-off check.
 
 ## Tools
 
