@@ -77,11 +77,16 @@ if {$step eq "apply"} {
 }
 
 # ----------------------------------------------------------------------------
-# Views at the slow and fast corners
+# Views at the slow, typical and fast corners
 # ----------------------------------------------------------------------------
-define_corners ss ff
+# The sign-off checks hold at TT as well, so the ECO times all three
+# corners. The kit's typical views carry the fast ones' names with TT for FF.
+define_corners ss tt ff
 foreach lib $::env(LIBS_SS) {
   read_liberty -corner ss $lib
+}
+foreach lib [string map {_FF_ _TT_} $::env(LIBS_FF)] {
+  read_liberty -corner tt $lib
 }
 foreach lib $::env(LIBS_FF) {
   read_liberty -corner ff $lib
@@ -113,12 +118,33 @@ foreach pattern [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R] {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/5_eco_$step.spef
-read_spef -corner ss $build/5_eco_$step.spef
-read_spef -corner ff $build/5_eco_$step.spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $build/5_eco_$step.spef
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc worst_pin_slack {pins min_max} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_$min_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
 proc slack_lines {label} {
   set lines {}
-  foreach corner {ss ff} {
+  foreach corner {ss tt ff} {
     set scene [sta::find_scene $corner]
     lappend lines [format "%-18s %-3s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
       $label $corner \
@@ -180,6 +206,64 @@ if {$step eq "shift"} {
   set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
   set_propagated_clock [all_clocks]
   set summary [slack_lines "swap before"]
+
+  # A setup miss launched by a macro is first taken on its clock. The
+  # buffers that clock that macro alone take the faster threshold, which
+  # brings its clock edge forward. The macro's write side then has less
+  # setup and more hold, and its read side less hold, so a swap stays only
+  # where every input of the macro keeps the setup margin and no hold
+  # slack at its pins falls below zero. Run R6 left -4.1 ps on one unit
+  # buffer macro whose tap, chosen at the clock tree stage, arrived late
+  # after the balancing at global route.
+  set late_macros {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set start [get_property $path startpoint]
+    if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+      dict set late_macros [$inst getName] $cell
+    }
+  }
+  set clock_swaps 0
+  dict for {name macro} $late_macros {
+    puts "ECO swap: setup miss launched by $name"
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $macro] {
+      if {[sta::is_clock $pin]} continue
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+    set chain {}
+    set net [[[sta::sta_to_db_inst $macro] findITerm clk] getNet]
+    while {[llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      lappend chain $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    foreach driver $chain {
+      set cell [get_cells [$driver getName]]
+      set master [get_property $cell ref_name]
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} continue
+      set before [worst_pin_slack $outputs max]
+      replace_cell $cell [lindex [get_lib_cells $faster] 0]
+      if {[worst_pin_slack $outputs max] <= $before
+          || [worst_pin_slack $inputs max] < $::env(ECO_SETUP_MARGIN_PS)
+          || [worst_pin_slack $inputs min] < 0
+          || [worst_pin_slack $outputs min] < 0} {
+        replace_cell $cell [lindex [get_lib_cells $master] 0]
+      } else {
+        incr clock_swaps
+        puts "ECO swap: [$driver getName] $master -> $faster, launch slack [format %.1f $before] -> [format %.1f [worst_pin_slack $outputs max]]"
+      }
+    }
+  }
+  lappend summary {*}[slack_lines "macro clocks"]
+  lappend summary [format "%-18s macro clock swaps %d" swap $clock_swaps]
 
   # The swap move also sizes a cell up now and then, footprint or not. Such
   # a cell gets its old master back, since a new outline would need new

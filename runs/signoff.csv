@@ -6,7 +6,7 @@ lre,core_area_um2,57596.2
 lre,die_area_um2,58761.1
 lre,excepted_endpoints,292
 lre,exceptions,17
-lre,hold_slack_ns,-0.008405
+lre,hold_slack_ns,5.8e-05
 lre,max_delays_ns,0.941
 lre,period_ns,0.941
 lre,power_mw,202.697
