@@ -96,9 +96,10 @@ the assumed M8 straps, 40 um apart for each rail and interleaved 20 um.
    VSS    40, 80, 120, 160, 200         500 (R5 on), 250 (P5 to R4), 125 (R1)
    ====== ============================= ==================================
 
-The block's IR figures hold for this grid or a denser one. In R5 the drop
-was 1.56% (10.9 mV) on VDD and 1.80% (12.6 mV) on VSS, against the
-specification's 3% on each rail (21 mV). R4, with the straps of P5 and half
+The block's IR figures hold for this grid or a denser one. In the sign-off
+of R6 the drop was 1.56% (10.9 mV) on VDD and 1.81% (12.6 mV) on VSS,
+against the specification's 3% on each rail (21 mV), and R5 gave 1.56% and
+1.80%. R4, with the straps of P5 and half
 the feed points, gave 1.60% and 2.12%, and R1's narrower straps 2.888% and
 4.861%. The 1.088 um straps of P5 to R4 broke the kit's M7.W.2 rule, which
 the straps of R5 meet.
@@ -139,19 +140,19 @@ Table 4.1 gives the clock arrival at the register clock pins from the
 the same trees. The port budgets of section 8.2 count from the mean arrival,
 and chip registers that face the block are balanced to it.
 
-.. table:: Table 4.1 Clock arrival at the register clock pins, run R6 final database (ps)
+.. table:: Table 4.1 Clock arrival at the register clock pins, run R6 final database with the ECO of 3acfee2 (ps)
 
    =========== =========== ====== ====== ====== ====== ====== ======
    mode        domain      corner sinks  min    mean   max    skew
    =========== =========== ====== ====== ====== ====== ====== ======
    func, bist  ``clk``     SS     13,713 365.3  387.5  420.7  55.4
    func, bist  ``clk``     TT     13,713 --     294.0  --     --
-   func, bist  ``clk``     FF     13,713 225.4  242.9  266.4  40.9
+   func, bist  ``clk``     FF     13,713 225.5  242.9  266.4  40.9
    func, bist  ``reg_clk`` SS     121    131.7  133.1  138.3  6.6
    func, bist  ``reg_clk`` TT     121    --     98.6   --     --
    func, bist  ``reg_clk`` FF     121    78.1   79.4   83.5   5.4
    shift       both        SS     13,834 365.3  387.8  428.6  63.3
-   shift       both        FF     13,834 225.4  243.0  266.4  40.9
+   shift       both        FF     13,834 225.5  243.0  266.4  40.9
    =========== =========== ====== ====== ====== ====== ====== ======
 
 The SS and FF rows come from the flow's clock report of the final database
@@ -168,19 +169,22 @@ and the worst of the 76 ``reg_clk`` port registers 4.6, 4.2 and 3.8 ps.
 
 The macro clock pins are hung on the ``clk`` tree ahead of the flops that
 drive the macro inputs, with a target lead of 50 ps at FF, to meet the
-macros' 55 ps input hold. In R6 one unit buffer macro is clocked 20.9 ps
+macros' 55 ps input hold. In R6 one unit buffer macro was clocked 20.9 ps
 after its launching flops at SS, because its tap was chosen before the
-global route stage balanced the tree again (runs record, section 2.27).
+global route stage balanced the tree again (runs record, section 2.27). The
+ECO gave the two buffers that clock that macro alone the faster threshold,
+which brought it to 6.9 ps after its launching flops (runs record, section
+2.30).
 Table 4.2 gives the lead (the launching flops' mean arrival less the
 macro's) and the macro clock arrival, from the flow's clock report of the
 final database, which covers SS and FF only.
 
-.. table:: Table 4.2 Macro clock lead and arrival, run R6 final database (ps)
+.. table:: Table 4.2 Macro clock lead and arrival, run R6 final database with the ECO of 3acfee2 (ps)
 
    ============ ====== ============== ============== ============== ==============
    macros       count  lead SS        lead FF        arrival SS     arrival FF
    ============ ====== ============== ============== ============== ==============
-   ``u_ubuf``   8      -20.9 to 77.8  17.0 to 56.5   308.6 to 407.3 185.6 to 225.1
+   ``u_ubuf``   8      -6.9 to 77.8   21.6 to 56.5   308.6 to 393.2 185.6 to 220.5
    ``u_corr``   12     -8.6 to 70.4   -1.0 to 48.6   328.4 to 401.3 197.1 to 243.1
    ``u_sgr``    4      14.8 to 50.5   20.3 to 36.8   337.2 to 374.1 205.1 to 222.2
    ============ ====== ============== ============== ============== ==============
@@ -354,19 +358,22 @@ the activity of the ``workload`` bench run (two superblocks at full rate,
 ``clk`` at 941 ps, ``reg_clk`` at 10 ns, all pins annotated). Table 10.1
 gives the result.
 
-.. table:: Table 10.1 Power in func mode at TT, run R5 sign-off (mW)
+.. table:: Table 10.1 Power in func mode at TT, run R6 sign-off with the ECO of 3acfee2 (mW)
 
    ============================ ==========
    part                         power
    ============================ ==========
    macros                       153.0
-   combinational cells          16.4
+   combinational cells          16.7
    sequential cells             14.7
-   clock network                17.8
-   total                        201.9
+   clock network                18.3
+   total                        202.7
    of which leakage             3.3
    ============================ ==========
 
+The parts are the sign-off's power of each instance, summed by cell type,
+with the cells that drive clock nets counted as the clock network. R5 gave
+201.9 mW.
 The macro figure counts both the macros' Liberty power and the
 specification's figure for each macro (the run record, section 2.7). Power
 in bist and shift mode was not measured.

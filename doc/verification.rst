@@ -287,27 +287,27 @@ code reaches (``lre_wiener``, lines 114 and 1135).
 6 Netlist checks
 ================
 
-The whole sign-off runs on the routed R1, R4 and R5 databases passed their
-gate-level simulations (``gatesim``, 24 of 24 items in R4 and R5): every bench run
-on the synthesized and on the final netlist, from three random starts and
-from all ones, including the BIST runs with a planted macro fault. The
-project's own scripts gave the following on the final netlists.
+The whole sign-off runs on the routed R1, R4, R5 and R6 databases passed
+their gate-level simulations (``gatesim``, 24 of 24 items from R4 on): every
+bench run on the synthesized and on the final netlist, from three random
+starts and from all ones, including the BIST runs with a planted macro
+fault. The project's own scripts gave the following on the final netlists.
+The R6 column is the final database with the ECO of 3acfee2. R1 gave 0 of
+14,553 bits wrong over 16 chains of 843 to 844 flops, with 27 clock gates.
 
-========================== ==================== ============================== ==============================
-check                      R1 final netlist     R4 final netlist               R5 final netlist
-========================== ==================== ============================== ==============================
-scan shift simulation      0 of 14,553 bits     0 of 14,890 bits wrong         0 of 14,890 bits wrong
-                           wrong
-chains                     16, of 843 to 844    16, of 864 to 865 flops        16, of 864 to 865 flops
-                           flops
-clock-gate test enables    27 of 27 on          340 of 340 on ``scan_en``      340 of 340 on ``scan_en``,
-                           ``scan_en``                                         through its buffer tree
-register copies            not held             88 head and centre flops and   as R4
-                                                72 operand selects, each on
-                                                its own lanes
-SLVT share                 3.8%                 5.5%                           4.5%
-four-state simulation      passed               passed                         passed
-========================== ==================== ============================== ==============================
+========================== ============================== ============================== ==============================
+check                      R4 final netlist               R5 final netlist               R6 final netlist
+========================== ============================== ============================== ==============================
+scan shift simulation      0 of 14,890 bits wrong         0 of 14,890 bits wrong         0 of 14,890 bits wrong
+chains                     16, of 864 to 865 flops        16, of 864 to 865 flops        16, of 864 to 865 flops
+clock-gate test enables    340 of 340 on ``scan_en``      340 of 340 on ``scan_en``,     as R5
+                                                          through its buffer tree
+register copies            88 head and centre flops and   as R4                          as R4
+                           72 operand selects, each on
+                           its own lanes
+SLVT share                 5.5%                           4.5%                           3.4%
+four-state simulation      passed                         passed                         passed
+========================== ============================== ============================== ==============================
 
 The register copy check was seen to fail on the P5 netlist, in which
 synthesis had merged the copies (22 head and centre flops, 12 selects).

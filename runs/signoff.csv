@@ -9,8 +9,8 @@ lre,exceptions,17
 lre,hold_slack_ns,5.8e-05
 lre,max_delays_ns,0.941
 lre,period_ns,0.941
-lre,power_mw,202.697
-lre,setup_slack_ns,-0.00412
+lre,power_mw,202.698
+lre,setup_slack_ns,0.003361
 lre,synth_cells,128535
 lre,timed_endpoints,105280
 lre,wire_length_um,853327
