@@ -13,10 +13,11 @@ SRAM macros and 147,490 standard cells (R6), runs its datapath on ``clk`` at
 three modes (func, bist and shift), 16 scan chains and memory BIST. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid.
 
-The block is not signed off. The measured figures come from run R6, the
-latest run routed to GDS, and from the whole sign-off run on its database
-(the run record, section 2.28), except where a table names an earlier run. Each table names its run, and its figures are to be replaced
-by those of the first run that passes sign-off.
+The measured figures come from run R6 with the ECO of commit 3acfee2 and
+from the whole sign-off run on its database, which gave SIGNOFF PASS (the
+run record, section 2.31), except where a table names an earlier run. A
+rebuild from a clean checkout has not been run to the end, and release 1.0
+has not been made.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
 and 4.2, the timing models, the power of Table 10.1 and the IR drops of

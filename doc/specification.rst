@@ -615,6 +615,14 @@ Tree buffers that a moved feed leaves without loads are removed. Free
 leaves span at most 30 um, because a leaf 65 um across reached 104.5 ps of
 clock-pin slew at TT once routed (run R4).
 
+Each macro clock pin is tapped from the free tree at the clock tree stage,
+about 50 ps ahead of the flops that drive the macro's inputs (section 14).
+The balancing at global route can move the tree around a tap, and in run R6
+one unit buffer macro ended 20.9 ps behind its launching flops at SS, which
+cost 4.1 ps of setup on its read paths. The ECO therefore gives the buffers
+that clock such a macro alone the faster threshold, as long as the macro's
+inputs keep 5 ps of setup and no hold slack at its pins falls below zero.
+
 12.3 Memory BIST
 ----------------
 

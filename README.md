@@ -7,8 +7,12 @@ projection coefficients and squared errors, from source and post-CDEF
 samples. It is one flat block in ASAP7 at 1.0625 GHz, with 24 SRAM macros,
 memory BIST, full scan and clock gating.
 
-The design is **not signed off**. The state of each target is in the table
-below and the open items are listed in `signoff/pending`.
+The whole sign-off passes: `make signoff` at commit 3acfee2 gave **SIGNOFF
+PASS** at level `lre` in the func, bist and shift modes, and the project's
+own checks of the final layout passed. That run rebuilt the ECO, finish and
+sign-off stages on earlier stages built from the same scripts. A rebuild
+from a clean checkout to GDS has not been run to the end, so release 1.0
+has not been made (`runs/runs.rst`, section 2.31).
 
 ## Layout
 
@@ -21,51 +25,40 @@ empty at the southwest corner.
 
 ## Targets and results
 
-The table gives each target against the whole sign-off of run R6 (`make
-signoff` at commit 5ba8295, with the flow of 1e50f97 and the swap ECO of
-17f0f94; figures in `runs/signoff.csv`) and of the previous run R5 (commit
-3bbfbd9). The records are in `runs/runs.rst`, sections 2.21 to 2.24 for R5
-and 2.25 to 2.28 for R6. Every timing, power and IR figure rests on the
-typical-only SRAM views and is an estimate.
+The table gives each target against the whole sign-off of run R6 with the
+ECO of commit 3acfee2 (`make signoff` at that commit; figures in
+`runs/signoff.csv`, record in `runs/runs.rst`, sections 2.25 to 2.31).
+Every timing, power and IR figure rests on the typical-only SRAM views and
+is an estimate.
 
-| target | specification | R6, sign-off | R5, sign-off |
-|---|---|---|---|
-| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | -4.1 ps on 4 endpoints (unit buffer macro 5 to correlation shadow registers) | +5.3 ps |
-| hold, func and bist | >= 0 at SS, TT and FF | -8.4 / -5.4 / +0.1 ps (lane accumulator chain links at SS and TT) | +11.2 / +0.7 / -17.1 ps |
-| scan shift at 200 MHz | setup and hold >= 0 | setup +52.4 ps; hold -8.4 ps at SS on the same links | setup +72.5 ps; hold -17.1 ps at FF |
-| port-register skew | <= 47.05 ps (5% of the period) | 29.2 ps SS, 22.5 TT, 17.8 FF | 74.8 / 71.2 / 72.9 ps |
-| clock-pin slew at TT | <= 60 ps | 47.8 ps | 116.2 ps on 14 pins |
-| slew, capacitance, fanout | slew <= 320 ps | no pin over (worst 316.1 ps at SS) | 9 pins over, worst 331 ps |
-| core skew (sign-off) | -- | 63.3 ps | 130 ps SS (own report) |
-| throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles (bench, RTL and netlists) | 109,123 cycles |
-| BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles, final netlist, every macro passes | 2,571 cycles |
-| static IR drop | <= 3% per rail | VSS 1.81% (12.6 mV), VDD 1.56% (10.9 mV) | VSS 1.80%, VDD 1.56% |
-| SLVT share | <= 35% of cells | 3.4% | 4.5% |
-| scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong | same |
-| standard cells (estimate) | about 50,000 | 127,123 at synthesis, 147,490 routed | 127,123 and 147,448 |
-| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.6% routed | same |
-| routing and DRC | no violation, signals on M1 to M7 | 0 router markers; DRC passes (0 judged markers); LVS passes | same |
-| netlist against RTL | proved equal | equiv and rtl pass | pass |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF FAIL (clocks and electrical only for their stale pending rows, since removed; slack pending) | SIGNOFF FAIL |
+| target | specification | result |
+|---|---|---|
+| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +3.4 ps |
+| hold, func and bist | >= 0 at SS, TT and FF | +0.2 / +2.0 / +0.1 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | setup +52.4 ps, hold as func |
+| port-register skew | <= 47.05 ps (5% of the period) | 29.2 ps SS, 22.5 TT, 17.8 FF |
+| clock-pin slew at TT | <= 60 ps | 47.8 ps |
+| slew, capacitance, fanout | slew <= 320 ps | no pin over |
+| port budgets | 376 ps in and 470 ps out at the core clock, 4.0 ns on the register port, 2.25 ns on every pin at shift | met, inside the slack above |
+| keep-out, pins, layers | 30 x 30 um southwest, only M6 and M7 above; pins on their edges; signals on M1 to M7 | floorplan check passes on the final layout |
+| throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles (bench, RTL and netlists) |
+| BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles on the final netlist, every macro passes |
+| static IR drop | <= 3% per rail | VSS 1.81% (12.6 mV), VDD 1.56% (10.9 mV) |
+| SLVT share | <= 35% of cells | 3.4% |
+| scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong |
+| standard cells (estimate) | about 50,000 | 127,123 at synthesis, 147,490 routed |
+| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.6% routed |
+| routing and DRC | no violation, signals on M1 to M7 | 0 router markers; DRC and LVS pass |
+| netlist against RTL | proved equal | equiv and rtl pass |
+| power, func at TT | -- | 202.7 mW (153.0 in the macros) |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 28 checks passed |
 
-The design is **not signed off**, and release 1.0 has not been made. What
-is left is slack: setup misses by 4.1 ps where one unit buffer macro's
-clock tap, chosen at the clock tree stage, arrives late after the balancing
-at global route, and hold misses by up to 8.4 ps on accumulator chain links
-at SS and TT. The swap ECO now also takes hold at every corner, which met
-hold on a copy of the R6 routed database but has not been through the
-sign-off (`runs/runs.rst`, section 2.27). The hand-off views were built from
-the R6 final database by `make handoff`, and its own check passed. They are
-not a release.
-
-The RTL is frozen at commit 4a88c33 (specification, section 15.3). The cell
-count is well above the plan's estimate; section 15.1 of the specification
-explains why, and it stays below the sign-off's size ceiling. R6 keeps R5's
-placement and changes the clock tree only: repeaters on tree nets with
-slow edges, balancing in up to five passes at the clock tree stage and
-again on global-route parasitics, and removal of tree buffers left without
-loads (specification, section 12.2). That closed the port-register skew,
-the clock-pin slew, the slew limit and the hand-off check.
+The slack left is thin: 3.4 ps of setup at SS and 0.1 ps of hold at FF.
+The cell count is well above the plan's estimate; section 15.1 of the
+specification explains why, and it stays below the sign-off's size ceiling
+(`signoff/pending`). The RTL is frozen at commit 4a88c33 (specification,
+section 15.3). The hand-off views are built from the final database by
+`make handoff`, which checks them.
 
 ## Tools
 
@@ -97,7 +90,7 @@ floorplan check.
 | `make route-image` | `runs/lre_route.png`, the final layout |
 | `make cts` | `4_1_cts.odb` after the tree, `4_cts.odb` after shift-mode repair, clock arrival and skew per corner |
 | `make route` | `5_1_grt.odb` after global routing and repair (or `5_1_grt_stopped.odb` when overflow or setup stops it), `5_route.odb` after detailed routing |
-| `make eco` | `5_eco.odb`: threshold swaps chosen on extracted parasitics and applied to the routed database, which needs no new routing |
+| `make eco` | `5_eco.odb`: threshold swaps chosen on extracted parasitics (the clock buffers of a late macro first, then setup and hold on data paths) and applied to the routed database, which needs no new routing |
 | `make eco-reroute` | the rerouting ECO (hold buffers, sizing and swaps, changed nets routed again); its detailed route did not converge on R4 |
 | `make finish` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.gds`, timing per mode and corner |
 | `make handoff` | `build/lre/handoff`: timing model per mode and corner, abstract LEF, GDS, netlist, SPEF, SDC, chain order |
