@@ -12,7 +12,8 @@ PASS** at level `lre` in the func, bist and shift modes, and the project's
 own checks of the final layout passed. That run rebuilt the ECO, finish and
 sign-off stages on earlier stages built from the same scripts. A rebuild
 from a clean checkout to GDS has not been run to the end, so release 1.0
-has not been made (`runs/runs.rst`, section 2.31).
+has not been made, although `signoff run signoff/lre.toml --release` on the
+same build also gave SIGNOFF PASS (`runs/runs.rst`, sections 2.31 and 2.32).
 
 ## Layout
 
@@ -57,8 +58,8 @@ The slack left is thin: 3.4 ps of setup at SS and 0.1 ps of hold at FF.
 The cell count is well above the plan's estimate; section 15.1 of the
 specification explains why, and it stays below the sign-off's size ceiling
 (`signoff/pending`). The RTL is frozen at commit 4a88c33 (specification,
-section 15.3). The hand-off views are built from the final database by
-`make handoff`, which checks them.
+section 15.3). The hand-off views were built from the final database by
+`make handoff`, and their own check passed.
 
 ## Tools
 
