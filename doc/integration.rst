@@ -120,14 +120,15 @@ no cell there. A hard placement blockage with a 2 um halo covers 0 to 32 um,
 and the standard cell rows stop at its edge, which keeps the cell rails out.
 Routing obstructions on M1 to M5 cover the square and the M5 straps stop at
 it, which leaves M6 and M7 as the only layers that the block may use there.
-In R1, R4 and R5 the block's only wiring in the square was on M6 and M7. M1 to
-M5 are free for the monitor and for the chip's wiring to it. The project's floorplan check fails on any block
-wire or via below M6 inside the square.
+In R1 and R4 to R6 the block's only wiring in the square was on M6 and M7.
+M1 to M5 are free for the monitor and for the chip's wiring to it. The
+project's floorplan check fails on any block wire or via below M6 inside the
+square.
 
 The abstract view of the hand-off leaves M1 to M5 open over the square.
 OpenROAD's abstract writer turns the keep-out's routing blockages into
 obstructions on M1 to M5, so the hand-off LEF is that view with those
-removed. The views of R5 have no M1 to M5 obstruction over the square, and
+removed. The views of R6 have no M1 to M5 obstruction over the square, and
 its 159 M6 and M7 shapes there are obstructed.
 
 4 Clocks
@@ -254,10 +255,10 @@ clock is timed. Table 7.1 gives the chains.
    =========== ======== ============== ===================
    R1          16       13,495         843 to 844
    P5          16       13,468         841 to 842
-   R4, R5      16       13,830         864 to 865
+   R4 to R6    16       13,830         864 to 865
    =========== ======== ============== ===================
 
-A full load of the R5 chains takes 865 shift cycles (4.33 us at 200 MHz).
+A full load of the R6 chains takes 865 shift cycles (4.33 us at 200 MHz).
 ``SDFHx1`` has only an inverted output, and the chains invert between some
 flops. The hand-off carries the chain order of its own netlist as a text
 view. A header line per chain gives its length and whether ``scan_out`` is
@@ -346,8 +347,9 @@ registers answer within 12 ``reg_clk`` cycles while ``clk`` runs.
    at the end of the run as after a core reset.
 
 ``bist_done`` and ``bist_fail`` give the same result on pins and hold until
-the next start or core reset. In the gate-level BIST runs of the R5 sign-off
-(12 runs on the final netlist, some with a macro fault planted) a run took 2,571 ``clk`` cycles, 2.42 us
+the next start or core reset. In the gate-level BIST runs of the R6
+sign-off (12 runs on the final netlist, some with a macro fault planted) a
+run took 2,571 ``clk`` cycles, 2.42 us
 at 941 ps, against the specification's 40,000. The interface specification,
 table 3.2, is the reference for the register map.
 

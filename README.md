@@ -28,7 +28,7 @@ empty at the southwest corner.
 
 The table gives each target against the whole sign-off of run R6 with the
 ECO of commit 3acfee2 (`make signoff` at that commit; figures in
-`runs/signoff.csv`, record in `runs/runs.rst`, sections 2.25 to 2.31).
+`runs/signoff.csv`, record in `runs/runs.rst`, sections 2.25 to 2.32).
 Every timing, power and IR figure rests on the typical-only SRAM views and
 is an estimate.
 
