@@ -13,11 +13,10 @@ SRAM macros and 147,490 standard cells (R6), runs its datapath on ``clk`` at
 three modes (func, bist and shift), 16 scan chains and memory BIST. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid.
 
-The measured figures come from run R6 with the ECO of commit 3acfee2 and
-from the whole sign-off run on its database, which gave SIGNOFF PASS (the
-run record, section 2.31), except where a table names an earlier run. A
-rebuild from a clean checkout has not been run to the end, and release 1.0
-has not been made.
+The measured figures come from the rebuild of release 1.0 from a clean
+checkout (run R6, flow of commit 3acfee2) and from the whole sign-off run on
+its final database, which gave SIGNOFF PASS (the run record, section 2.33),
+except where a table names an earlier run.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
 and 4.2, the timing models, the power of Table 10.1 and the IR drops of
@@ -98,7 +97,7 @@ the assumed M8 straps, 40 um apart for each rail and interleaved 20 um.
    ====== ============================= ==================================
 
 The block's IR figures hold for this grid or a denser one. In the sign-off
-of R6 the drop was 1.56% (10.9 mV) on VDD and 1.81% (12.6 mV) on VSS,
+of release 1.0 the drop was 1.56% (10.9 mV) on VDD and 1.81% (12.6 mV) on VSS,
 against the specification's 3% on each rail (21 mV), and R5 gave 1.56% and
 1.80%. R4, with the straps of P5 and half
 the feed points, gave 1.60% and 2.12%, and R1's narrower straps 2.888% and
@@ -142,19 +141,19 @@ Table 4.1 gives the clock arrival at the register clock pins from the
 the same trees. The port budgets of section 8.2 count from the mean arrival,
 and chip registers that face the block are balanced to it.
 
-.. table:: Table 4.1 Clock arrival at the register clock pins, run R6 final database with the ECO of 3acfee2 (ps)
+.. table:: Table 4.1 Clock arrival at the register clock pins, release 1.0 final database (ps)
 
    =========== =========== ====== ====== ====== ====== ====== ======
    mode        domain      corner sinks  min    mean   max    skew
    =========== =========== ====== ====== ====== ====== ====== ======
-   func, bist  ``clk``     SS     13,713 365.3  387.5  420.7  55.4
-   func, bist  ``clk``     TT     13,713 --     294.0  --     --
-   func, bist  ``clk``     FF     13,713 225.5  242.9  266.4  40.9
-   func, bist  ``reg_clk`` SS     121    131.7  133.1  138.3  6.6
+   func, bist  ``clk``     SS     13,713 365.2  387.7  420.4  55.2
+   func, bist  ``clk``     TT     13,713 --     294.1  --     --
+   func, bist  ``clk``     FF     13,713 225.5  243.1  265.6  40.2
+   func, bist  ``reg_clk`` SS     121    131.6  133.0  138.1  6.5
    func, bist  ``reg_clk`` TT     121    --     98.6   --     --
-   func, bist  ``reg_clk`` FF     121    78.1   79.4   83.5   5.4
-   shift       both        SS     13,834 365.3  387.8  428.6  63.3
-   shift       both        FF     13,834 225.5  243.0  266.4  40.9
+   func, bist  ``reg_clk`` FF     121    78.0   79.4   83.5   5.4
+   shift       both        SS     13,834 365.2  388.0  428.3  63.1
+   shift       both        FF     13,834 225.5  243.1  265.6  40.2
    =========== =========== ====== ====== ====== ====== ====== ======
 
 The SS and FF rows come from the flow's clock report of the final database
@@ -162,9 +161,9 @@ and the TT means from the sign-off run, which reports no minimum or maximum
 there. In shift both domains run from ``clk``: the test clock is tapped from
 the ``clk`` tree ahead of its leaves, so the register domain arrives among
 the core flops (R1 tapped it after the whole tree, about 440 ps behind). In
-func and bist the worst of the 358 ``clk`` port registers is 29.2, 22.5 and
-17.8 ps from the mean at SS, TT and FF, within the specification's 47.05 ps,
-and the worst of the 76 ``reg_clk`` port registers 4.6, 4.2 and 3.8 ps.
+func and bist the worst of the 358 ``clk`` port registers is 28.8, 22.2 and
+17.3 ps from the mean at SS, TT and FF, within the specification's 47.05 ps,
+and the worst of the 76 ``reg_clk`` port registers 4.3, 3.9 and 3.6 ps.
 
 4.2 Macro clock lead
 --------------------
@@ -175,20 +174,20 @@ macros' 55 ps input hold. In R6 one unit buffer macro was clocked 20.9 ps
 after its launching flops at SS, because its tap was chosen before the
 global route stage balanced the tree again (runs record, section 2.27). The
 ECO gave the two buffers that clock that macro alone the faster threshold,
-which brought it to 6.9 ps after its launching flops (runs record, section
-2.30).
+which brought it to 7.0 ps after its launching flops in the release build
+(runs record, sections 2.30 and 2.33).
 Table 4.2 gives the lead (the launching flops' mean arrival less the
 macro's) and the macro clock arrival, from the flow's clock report of the
 final database, which covers SS and FF only.
 
-.. table:: Table 4.2 Macro clock lead and arrival, run R6 final database with the ECO of 3acfee2 (ps)
+.. table:: Table 4.2 Macro clock lead and arrival, release 1.0 final database (ps)
 
    ============ ====== ============== ============== ============== ==============
    macros       count  lead SS        lead FF        arrival SS     arrival FF
    ============ ====== ============== ============== ============== ==============
-   ``u_ubuf``   8      -6.9 to 77.8   21.6 to 56.5   308.6 to 393.2 185.6 to 220.5
-   ``u_corr``   12     -8.6 to 70.4   -1.0 to 48.6   328.4 to 401.3 197.1 to 243.1
-   ``u_sgr``    4      14.8 to 50.5   20.3 to 36.8   337.2 to 374.1 205.1 to 222.2
+   ``u_ubuf``   8      -7.0 to 77.4   21.6 to 56.2   308.8 to 393.2 185.7 to 220.5
+   ``u_corr``   12     -8.6 to 70.5   -1.0 to 48.7   328.2 to 401.3 197.1 to 243.1
+   ``u_sgr``    4      15.6 to 50.2   20.8 to 36.5   337.4 to 374.3 205.7 to 222.4
    ============ ====== ============== ============== ============== ==============
 
 5 Resets
@@ -347,8 +346,8 @@ registers answer within 12 ``reg_clk`` cycles while ``clk`` runs.
    at the end of the run as after a core reset.
 
 ``bist_done`` and ``bist_fail`` give the same result on pins and hold until
-the next start or core reset. In the gate-level BIST runs of the R6
-sign-off (12 runs on the final netlist, some with a macro fault planted) a
+the next start or core reset. In the gate-level BIST runs of the
+release 1.0 sign-off (12 runs on the final netlist, some with a macro fault planted) a
 run took 2,571 ``clk`` cycles, 2.42 us
 at 941 ps, against the specification's 40,000. The interface specification,
 table 3.2, is the reference for the register map.
@@ -361,7 +360,7 @@ the activity of the ``workload`` bench run (two superblocks at full rate,
 ``clk`` at 941 ps, ``reg_clk`` at 10 ns, all pins annotated). Table 10.1
 gives the result.
 
-.. table:: Table 10.1 Power in func mode at TT, run R6 sign-off with the ECO of 3acfee2 (mW)
+.. table:: Table 10.1 Power in func mode at TT, release 1.0 sign-off (mW)
 
    ============================ ==========
    part                         power

@@ -292,7 +292,9 @@ their gate-level simulations (``gatesim``, 24 of 24 items from R4 on): every
 bench run on the synthesized and on the final netlist, from three random
 starts and from all ones, including the BIST runs with a planted macro
 fault. The project's own scripts gave the following on the final netlists.
-The R6 column is the final database with the ECO of 3acfee2. R1 gave 0 of
+The R6 column is the final database with the ECO of 3acfee2, and the
+rebuild of release 1.0 from a clean checkout gave the same figures (the run
+record, section 2.33). R1 gave 0 of
 14,553 bits wrong over 16 chains of 843 to 844 flops, with 27 clock gates.
 
 ========================== ============================== ============================== ==============================

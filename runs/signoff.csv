@@ -6,11 +6,11 @@ lre,core_area_um2,57596.2
 lre,die_area_um2,58761.1
 lre,excepted_endpoints,292
 lre,exceptions,17
-lre,hold_slack_ns,5.8e-05
+lre,hold_slack_ns,0.000174
 lre,max_delays_ns,0.941
 lre,period_ns,0.941
-lre,power_mw,202.698
-lre,setup_slack_ns,0.003361
+lre,power_mw,202.702
+lre,setup_slack_ns,0.007246
 lre,synth_cells,128535
 lre,timed_endpoints,105280
-lre,wire_length_um,853327
+lre,wire_length_um,853277

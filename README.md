@@ -7,13 +7,14 @@ projection coefficients and squared errors, from source and post-CDEF
 samples. It is one flat block in ASAP7 at 1.0625 GHz, with 24 SRAM macros,
 memory BIST, full scan and clock gating.
 
-The whole sign-off passes: `make signoff` at commit 3acfee2 gave **SIGNOFF
-PASS** at level `lre` in the func, bist and shift modes, and the project's
-own checks of the final layout passed. That run rebuilt the ECO, finish and
-sign-off stages on earlier stages built from the same scripts. A rebuild
-from a clean checkout to GDS has not been run to the end, so release 1.0
-has not been made, although `signoff run signoff/lre.toml --release` on the
-same build also gave SIGNOFF PASS (`runs/runs.rst`, sections 2.31 and 2.32).
+This is release 1.0. The design is signed off: a clean checkout, with
+`build/` linked to a folder that started empty, was built to GDS by
+`make signoff` and gave **SIGNOFF PASS** at level `lre` in the func, bist
+and shift modes, and the project's own checks of the final layout passed.
+The figures come from commit 0ec04c6. Its stages through global route were
+built from a clean checkout of 3acfee2, which has the same flow inputs, and
+the rest from one of 0ec04c6. `signoff run signoff/lre.toml --release` on
+that build gave **SIGNOFF PASS** as well (`runs/runs.rst`, section 2.33).
 
 ## Layout
 
@@ -26,19 +27,19 @@ empty at the southwest corner.
 
 ## Targets and results
 
-The table gives each target against the whole sign-off of run R6 with the
-ECO of commit 3acfee2 (`make signoff` at that commit; figures in
-`runs/signoff.csv`, record in `runs/runs.rst`, sections 2.25 to 2.32).
+The table gives each target against the whole sign-off of release 1.0
+(run R6 rebuilt from a clean checkout of commit 0ec04c6; figures in
+`runs/signoff.csv`, record in `runs/runs.rst`, sections 2.25 to 2.33).
 Every timing, power and IR figure rests on the typical-only SRAM views and
 is an estimate.
 
 | target | specification | result |
 |---|---|---|
-| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +3.4 ps |
-| hold, func and bist | >= 0 at SS, TT and FF | +0.2 / +2.0 / +0.1 ps |
-| scan shift at 200 MHz | setup and hold >= 0 | setup +52.4 ps, hold as func |
-| port-register skew | <= 47.05 ps (5% of the period) | 29.2 ps SS, 22.5 TT, 17.8 FF |
-| clock-pin slew at TT | <= 60 ps | 47.8 ps |
+| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +7.2 ps |
+| hold, func and bist | >= 0 at SS, TT and FF | +1.0 / +2.4 / +0.2 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | setup +53.1 ps, hold as func |
+| port-register skew | <= 47.05 ps (5% of the period) | 28.8 ps SS, 22.2 TT, 17.3 FF |
+| clock-pin slew at TT | <= 60 ps | 47.5 ps |
 | slew, capacitance, fanout | slew <= 320 ps | no pin over |
 | port budgets | 376 ps in and 470 ps out at the core clock, 4.0 ns on the register port, 2.25 ns on every pin at shift | met, inside the slack above |
 | keep-out, pins, layers | 30 x 30 um southwest, only M6 and M7 above; pins on their edges; signals on M1 to M7 | floorplan check passes on the final layout |
@@ -52,14 +53,21 @@ is an estimate.
 | routing and DRC | no violation, signals on M1 to M7 | 0 router markers; DRC and LVS pass |
 | netlist against RTL | proved equal | equiv and rtl pass |
 | power, func at TT | -- | 202.7 mW (153.0 in the macros) |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 28 checks passed |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 27 checks passed (the lock check has nothing to compare in a stand-alone clone); release run SIGNOFF PASS, 28 checks passed |
 
-The slack left is thin: 3.4 ps of setup at SS and 0.1 ps of hold at FF.
+The slack left is thin: 7.2 ps of setup at SS and 0.2 ps of hold at FF.
 The cell count is well above the plan's estimate; section 15.1 of the
 specification explains why, and it stays below the sign-off's size ceiling
 (`signoff/pending`). The RTL is frozen at commit 4a88c33 (specification,
-section 15.3). The hand-off views were built from the final database by
-`make handoff`, and their own check passed.
+section 15.3). The hand-off views were built from the final database of
+release 1.0 by `make handoff`, and their own check passed.
+
+Three points stay open. The scan chains are ordered by placement, not by
+clock leaf, so chain links that cross leaves still need hold repair. The mirroring pass after detailed placement is not repeatable
+to the last cell in the installed OpenROAD, so two builds of the same
+commit can differ by a few picoseconds (`runs/runs.rst`, section 2.33).
+Inside the ECO session, setup reads wrongly after the hold swaps to RVT,
+so only a fresh session and the sign-off are taken as figures.
 
 ## Tools
 
