@@ -34,11 +34,13 @@ export CLOCK_GATE_SINKS  := 32
 
 # Trunk nets run at 30 to 70 ps of slew at SS. One at 300 ps in run R5 put
 # its 16 leaves 85 ps late, so a trunk over 120 ps gets a repeater for its
-# far loads. A leaf net gets one over 85 ps at SS. BUFx12f's output
-# transition at SS is 1.46 times that at TT, so 85 ps stands for 58 ps at
-# TT, under the specification's clock-pin slew limit of 60 ps.
+# far loads. A leaf net gets one where its typical slew, the mean of the
+# slow and fast ones, is over 55 ps, 5 ps under the specification's
+# clock-pin slew limit at TT. The limit of 85 ps at SS used before assumed
+# driver-limited slews (BUFx12f, 1.46 times TT at SS), and run R7 left two
+# wire-limited leaves at 65.5 and 68.7 ps TT under it.
 export CLOCK_TRUNK_SLEW_PS   := 120
-export CLOCK_LEAF_SLEW_PS    := 85
+export CLOCK_LEAF_SLEW_PS    := 55
 
 # Branch balancing after the tree and again at global route: delay buffers
 # of about 20 ps at SS, up to eight a branch, and earlier taps within 40 um
@@ -114,6 +116,8 @@ export DETAILED_ROUTE_THREADS := 6
 # sign-off's in run R1. The margins cover the rerouted nets only.
 export ECO_SETUP_MARGIN_PS := 5
 export ECO_HOLD_MARGIN_PS  := 3
+# The Liberty's 320 ps less the flow's and the sign-off's extraction spread
+export ECO_SLEW_PS         := 300
 
 # ----------------------------------------------------------------------------
 # Finishing

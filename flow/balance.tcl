@@ -78,35 +78,78 @@ proc free_taps {corner} {
 # ----------------------------------------------------------------------------
 # Repeaters on slow tree nets
 # ----------------------------------------------------------------------------
+# Every net of the tree, behind the clock gates too, since a repeater passes
+# the gated clock unchanged. The macro clock buffers have their own taps.
+proc tree_nets {} {
+  set found {}
+  set nets [list [$::block findNet clk]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} continue
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      if {[string match macro_clkbuf_* [$inst getName]] || $output eq "NULL"} continue
+      lappend nets $output
+      lappend found [list $inst $output]
+    }
+  }
+  return $found
+}
+
 # A trunk net that feeds many buffers over a long span reached its far loads
 # with 300 ps of slew in run R5 (clknet_3_0_0_clk_regs, 16 leaves along the
 # west edge, 40 um from its driver), and those leaves came 85 ps late. Where
 # a load's slew is over the limit, the loads away from the driver get a
-# repeater of their own at their centre. Nets that clock registers have a
-# lower limit, the slow-corner equivalent of the 60 ps clock-pin slew at TT.
-# Slews are the worst of the loaded corners, in the libraries' unit (ps).
+# repeater of their own at their centre.
+#
+# Nets that clock registers are held to the 60 ps clock-pin slew at TT,
+# which this stage does not load. The mean of the slow and fast slews stood
+# within 2 ps of the extracted TT slew on the three slowest leaves of run R7,
+# where the slow slew alone read 71 ps on a leaf at 65.5 ps TT and 71 ps on
+# one at 68.7 ps, both under the slow-corner limit of 85 ps used before.
+# Trunk slews are the worst of the loaded corners. Slews are in the
+# libraries' unit (ps).
 proc repeat_slow_nets {trunk_limit leaf_limit master} {
   set added 0
-  foreach entry [free_nets] {
+  foreach entry [tree_nets] {
     lassign $entry driver net
     set far {}
     set worst 0
-    set limit $trunk_limit
+    set leaf 0
+    set leaf_worst 0
     lassign [inst_center $driver] driver_x driver_y
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        set limit $leaf_limit
-      }
-      set slew [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
       set worst [expr {max($worst, $slew)}]
+      if {[is_register $inst]} {
+        set leaf 1
+        set typical [expr {($slew + [get_property $pin slew_min]) / 2}]
+        set leaf_worst [expr {max($leaf_worst, $typical)}]
+      }
       lassign [inst_center $inst] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) > 15 * $::dbu} {
         lappend far [list $iterm $x $y]
       }
     }
-    if {$worst <= $limit || [llength $far] < 2} continue
+    if {$leaf} {
+      if {$leaf_worst <= $leaf_limit || [llength $far] < 2} continue
+      set label [format "typical slew was %.1f ps" $leaf_worst]
+    } else {
+      if {$worst <= $trunk_limit || [llength $far] < 2} continue
+      set label [format "slew was %.1f ps" $worst]
+    }
     set repeater [odb::dbInst_create $::block $master "${::balance_prefix}_repeat_buf_$added"]
     set output [odb::dbNet_create $::block "${::balance_prefix}_repeat_clk_$added"]
     $output setSigType CLOCK
@@ -120,8 +163,7 @@ proc repeat_slow_nets {trunk_limit leaf_limit master} {
     set y [expr {round([mean [lmap load $far {lindex $load 2}]])}]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
-    puts [format "Clock repeater: %-30s %3d of its loads moved, slew was %.1f ps" \
-      [$net getName] [llength $far] $worst]
+    puts [format "Clock repeater: %-30s %3d of its loads moved, %s" [$net getName] [llength $far] $label]
     incr added
   }
   return $added

@@ -283,12 +283,15 @@ if {$step eq "shift"} {
 
   # The swap move also sizes a cell up now and then, footprint or not. Such
   # a cell gets its old master back, since a new outline would need new
-  # routing, and the swaps are tried again around it.
+  # routing, and the swaps are tried again around it. Pin swaps are left
+  # out: the apply step changes masters only, and in run R7 one pin swap
+  # gave this session 11.6 ps of setup that the routed database never had.
+  # A check before the swaps are written out holds every net's pins.
   set db [ord::get_db]
   set restored 0
   foreach round {1 2 3} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap \
-      -match_cell_footprint -repair_tns 100 -max_passes 4
+      -match_cell_footprint -skip_pin_swap -repair_tns 100 -max_passes 4
     set swapped 0
     set round_restored 0
     foreach cell [get_cells *] {
@@ -316,6 +319,104 @@ if {$step eq "shift"} {
   lappend summary {*}[slack_lines "swap kept"]
   lappend summary [format "%-18s cells given their old size again %d" swap $restored]
   lappend summary [format "%-18s threshold swaps %d" swap $swapped]
+
+  # Setup misses left after the swaps take the faster threshold on their
+  # flops, the launching flop for its clock-to-output delay and then the
+  # capturing flop for its setup time. Scan flops are on the dont-use list,
+  # so the repair above never swaps them, and run R7 stopped 5.3 ps short on
+  # a path whose gates were all SLVT. A flop swap stays where its endpoint
+  # gains and no hold slack at the flop's pins goes below zero. The paths
+  # are read out first, since a swap frees them.
+  set flop_swaps 0
+  set work {}
+  foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN_PS) \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    lappend work [list [get_property $path startpoint] [get_property $path endpoint]]
+  }
+  foreach entry $work {
+    lassign $entry startpoint endpoint
+    foreach pin [list $startpoint $endpoint] {
+      if {[get_property $endpoint slack_max] >= $::env(ECO_SETUP_MARGIN_PS)} break
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set master [get_property $cell ref_name]
+      if {![regexp {^(DFF|SDF)} $master]} continue
+      if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} continue
+      set before [get_property $endpoint slack_max]
+      set hold_before [worst_pin_slack [get_pins -of_objects $cell] min]
+      replace_cell $cell [lindex [get_lib_cells $faster] 0]
+      set hold [worst_pin_slack [get_pins -of_objects $cell] min]
+      if {[get_property $endpoint slack_max] <= $before || ($hold < 0 && $hold < $hold_before)} {
+        replace_cell $cell [lindex [get_lib_cells $master] 0]
+      } else {
+        incr flop_swaps
+        puts "ECO swap: [get_full_name $cell] $master -> $faster, setup [format %.1f $before] -> [format %.1f [get_property $endpoint slack_max]] ps"
+      }
+    }
+  }
+  lappend summary {*}[slack_lines "flop swaps"]
+  lappend summary [format "%-18s flop threshold swaps %d" swap $flop_swaps]
+
+  # Pins over the slew target on extracted parasitics take the faster
+  # threshold on the driver of their net. In run R7 the global-route
+  # estimate read 238 ps on three nets of 66 to 91 um with x1 drivers, which
+  # the extraction read at 320 to 350 ps, after the electrical repair had
+  # judged them against 260 ps. Tie cells and macros drive no such net that
+  # can be swapped, and clock nets are the tree's.
+  set slew_swaps 0
+  set slew_left {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [net_driver $net]
+    if {$driver eq "" || [[$driver getMaster] isBlock]} continue
+    set master [[$driver getMaster] getName]
+    if {[string match TIE* $master]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set slew 0
+    foreach pin $loads {
+      set value [get_property $pin slew_max]
+      if {$value ne "" && $value > $slew} {
+        set slew $value
+      }
+    }
+    if {$slew <= $::env(ECO_SLEW_PS)} continue
+    set cell [get_cells [$driver getName]]
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+      lappend slew_left [format "%s %.1f ps" [$net getName] $slew]
+      continue
+    }
+    set setup_before [worst_pin_slack [get_pins -of_objects $cell] max]
+    set hold_before [worst_pin_slack [get_pins -of_objects $cell] min]
+    replace_cell $cell [lindex [get_lib_cells $faster] 0]
+    set after 0
+    foreach pin $loads {
+      set value [get_property $pin slew_max]
+      if {$value ne "" && $value > $after} {
+        set after $value
+      }
+    }
+    set setup [worst_pin_slack [get_pins -of_objects $cell] max]
+    set hold [worst_pin_slack [get_pins -of_objects $cell] min]
+    if {$after >= $slew || ($hold < 0 && $hold < $hold_before)
+        || ($setup < $::env(ECO_SETUP_MARGIN_PS) && $setup < $setup_before)} {
+      replace_cell $cell [lindex [get_lib_cells $master] 0]
+      lappend slew_left [format "%s %.1f ps" [$net getName] $slew]
+      continue
+    }
+    incr slew_swaps
+    puts "ECO swap: [$driver getName] $master -> $faster, slew [format %.1f $slew] -> [format %.1f $after] ps"
+    if {$after > $::env(ECO_SLEW_PS)} {
+      lappend slew_left [format "%s %.1f ps" [$net getName] $after]
+    }
+  }
+  lappend summary [format "%-18s slew threshold swaps %d" swap $slew_swaps]
+  foreach line $slew_left {
+    lappend summary [format "%-18s slew over %d ps left: %s" swap $::env(ECO_SLEW_PS) $line]
+  }
 
   # Hold misses left at any corner take slower thresholds on their own data
   # path, the launching flop first (LVT to RVT gave 8.8 ps on a chain link of
@@ -397,6 +498,20 @@ if {$step eq "shift"} {
   set handle [open $reports/5_eco_summary.txt w]
   puts $handle [join $summary \n]
   close $handle
+
+  # A swap ECO changes masters and nothing else
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+      puts "ECO swap: net $name has other pins than on the routed database"
+      incr moved
+    }
+  }
+  if {$moved} {
+    error "eco: $moved nets changed pins in a swap ECO"
+  }
 
   # Ending the incremental global route would destroy the wires of every net
   # that a swap touched, so the swaps are written out and applied to the
