@@ -612,14 +612,17 @@ arrival of all registers, and sign-off holds the registers on port paths
 within 5% of the period (47 ps) of it at every corner. After the tree is
 built, the flow therefore works on it in two steps.
 
-First, a net of the tree whose worst load sees more slew at SS than a limit
-gets a repeater at the centre of its loads that lie more than 15 um from its
-driver. The limit is 120 ps for a trunk net that feeds buffers and gates,
-and 85 ps for a net that clocks flops, which stands for about 58 ps at TT
-(the tree buffer's output transition at SS is 1.46 times that at TT). In
-run R5 one trunk at the west edge fed 16 leaves 30 to 47 um from its buffer
-at 300 ps of slew, and those leaves came 85 ps late (runs record,
-section 2.22).
+First, a slow net of the tree, behind a clock gate or not, gets a repeater
+at the centre of its loads that lie more than 15 um from its driver. A trunk
+net that feeds buffers and gates is slow when its worst load sees more than
+120 ps at SS. In run R5 one trunk at the west edge fed 16 leaves 30 to 47 um
+from its buffer at 300 ps of slew, and those leaves came 85 ps late (runs
+record, section 2.22). A net that clocks flops is slow when the mean of its
+slow and fast slews, which stands for the slew at TT, is over 55 ps, 5 ps
+under the specification's clock-pin limit. A leaf whose wire limits its
+slew reads about the same slew at every corner, so a limit at SS alone
+(85 ps, from the tree buffer's SS to TT ratio of 1.46) let two leaves of run
+R7 reach 65.5 and 68.7 ps at TT (runs record, section 2.36).
 
 Second, each branch (a clone, a leaf buffer that drives only flops, or the
 flops that share a net with other tree loads) is brought to the mean
@@ -640,6 +643,16 @@ one unit buffer macro ended 20.9 ps behind its launching flops at SS, which
 cost 4.1 ps of setup on its read paths. The ECO therefore gives the buffers
 that clock such a macro alone the faster threshold, as long as the macro's
 inputs keep 5 ps of setup and no hold slack at its pins falls below zero.
+
+The ECO changes threshold flavours only, so the routed wires stay valid. On
+extracted parasitics it takes, in order, the macro clock buffers above, the
+repair's threshold swaps on data paths, SLVT on the launching and capturing
+flops of a setup miss that is left, SLVT on the driver of any net with more
+than 300 ps of slew at a load, and a slower flavour on the data path of a
+hold miss. The global-route estimate read up to 47% less slew than the
+extraction on long nets with x1 drivers (run R7), which is why slew is
+judged again here. Each swap is kept only where it gains and costs no hold
+or setup below zero, and the ECO stops if any net's pins change.
 
 12.3 Memory BIST
 ----------------
