@@ -16,7 +16,12 @@ use M1 to M7, and M8 and M9 are left to the chip's grid.
 The measured figures come from the rebuild of release 1.0 from a clean
 checkout (run R6, flow of commit 3acfee2) and from the whole sign-off run on
 its final database, which gave SIGNOFF PASS (the run record, section 2.33),
-except where a table names an earlier run.
+except where a table names an earlier run. Release 1.1 (run R8) has the same
+outline, pins, grid and RTL, and a new placement, tree and routing. Its
+sign-off figures are in the run record, section 2.36, and its hand-off
+views replace those of release 1.0. Tables 4.1 and 4.2 have not been
+measured again on it. Its bist and shift power by ``make mode-power`` was
+189.4 and 82.2 mW, with the IR drops of Table 10.1.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
 and 4.2, the timing models, the power of Table 10.1 and the IR drops of

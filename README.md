@@ -7,37 +7,35 @@ projection coefficients and squared errors, from source and post-CDEF
 samples. It is one flat block in ASAP7 at 1.0625 GHz, with 24 SRAM macros,
 memory BIST, full scan and clock gating.
 
-This is release 1.0. The design is signed off: a clean checkout, with
-`build/` linked to a folder that started empty, was built to GDS by
-`make signoff` and gave **SIGNOFF PASS** at level `lre` in the func, bist
-and shift modes, and the project's own checks of the final layout passed.
-The figures come from commit 0ec04c6. Its stages through global route were
-built from a clean checkout of 3acfee2, which has the same flow inputs, and
-the rest from one of 0ec04c6. `signoff run signoff/lre.toml --release` on
-that build gave **SIGNOFF PASS** as well (`runs/runs.rst`, section 2.33).
+This is release 1.1. One `make signoff NUM_THREADS=8` from a fresh clone of
+commit 88a45ba, with `build/` linked to an empty folder, built the block to
+GDS in one go (run R8) and gave **SIGNOFF PASS** at level `lre` in the func,
+bist and shift modes, with every fault that the configuration plants
+caught, and every own check of the final layout passed (`runs/runs.rst`,
+section 2.36). `make handoff` on that build passed its check. The release
+run (`signoff run signoff/lre.toml --release`) has not been made on it yet.
 
-Release 1.1 is in preparation and has not been made. Since release 1.0 the
-flow leaves out the mirroring pass after detailed placement, whose order is
-not repeatable in the installed OpenROAD, and stitches each scan chain again
-by clock leaf once the clock tree is built. Two fresh builds of commit
-ddcda77 gave byte-identical databases through global route, and the global
-route stage inserted 3,320 hold buffers against 8,066 in release 1.0
-(`runs/runs.rst`, section 2.34). The ECO now reads its figures after a full
-timing update and undoes a hold swap that takes setup below zero. The own
-checks of `make signoff` now include power and IR drop in bist and shift
-mode, and each own check has a fault in `signoff/lre.toml` that the
-sign-off plants to see it fail. One of the two builds, taken on to the end
-by `make signoff`, gave SIGNOFF FAIL: setup -5.3 ps at SS on the path that
-was release 1.0's worst, where the ECO's own session had read +6.3 ps, and
-10 pins over the slew limit at SS, one of them a chain link that the leaf
-order made long, and 17 clock pins over 60 ps of slew at TT (68.7 ps)
-(`runs/runs.rst`, section 2.34). The flow therefore needs
-another change before release 1.1, and the figures below remain those of
-release 1.0.
+Release 1.0 (commit 5aa35dd, figures of 0ec04c6) was signed off before it
+with SIGNOFF PASS, and its release run passed as well (section 2.33).
+Release 1.1 changes the flow, not the RTL, which stays frozen at 4a88c33.
+
+- The mirroring pass after detailed placement is left out, because its
+  order is not repeatable in the installed OpenROAD (section 2.34).
+- Scan chains are stitched again by clock leaf once the tree is built, so
+  that 11,899 of 13,814 links stay within one leaf, against 5,808 before.
+- The ECO reads its figures after a full timing update, never swaps pins,
+  stops if a net's pins change, gives SLVT to the flops of a setup miss
+  that is left and to the drivers of nets over 300 ps of slew, and undoes
+  a hold swap that costs setup (sections 2.35 and 2.36).
+- Clock repeaters now also cover the nets behind clock gates, and leaves
+  are judged on a slew that stands for TT (section 2.36).
+- `make signoff` runs the own checks beside the sign-off, among them power
+  and IR drop in bist and shift, and `signoff/lre.toml` plants a fault for
+  each own check.
 
 ## Layout
 
-Final layout of run R6 (standard cells and fill in light blue, registers in
+Final layout of run R8, release 1.1 (standard cells and fill in light blue, registers in
 dark blue, macros in orange): unit buffer row in the middle, correlation
 banks to the north, self-guided macros to the south, the monitor keep-out
 empty at the southwest corner.
@@ -46,36 +44,39 @@ empty at the southwest corner.
 
 ## Targets and results
 
-The table gives each target against the whole sign-off of release 1.0
-(run R6 rebuilt from a clean checkout of commit 0ec04c6; figures in
-`runs/signoff.csv`, record in `runs/runs.rst`, sections 2.25 to 2.33).
-Every timing, power and IR figure rests on the typical-only SRAM views and
-is an estimate.
+The table gives each target against the whole sign-off of release 1.1
+(run R8, one `make signoff` from a fresh clone of commit 88a45ba; figures
+in `runs/signoff.csv`, record in `runs/runs.rst`, section 2.36). Every
+timing, power and IR figure rests on the typical-only SRAM views and is an
+estimate.
 
 | target | specification | result |
 |---|---|---|
-| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +7.2 ps |
-| hold, func and bist | >= 0 at SS, TT and FF | +1.0 / +2.4 / +0.2 ps |
-| scan shift at 200 MHz | setup and hold >= 0 | setup +53.1 ps, hold as func |
-| port-register skew | <= 47.05 ps (5% of the period) | 28.8 ps SS, 22.2 TT, 17.3 FF |
-| clock-pin slew at TT | <= 60 ps | 47.5 ps |
+| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +5.0 ps |
+| hold, func | >= 0 at SS, TT and FF | +3.0 / +1.6 / +2.8 ps |
+| hold, bist | >= 0 at SS, TT and FF | +3.0 / +1.6 / +0.3 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | setup +1,840.7 ps, hold +3.0 / +1.6 / +2.8 ps |
+| port-register skew | <= 47.05 ps (5% of the period) | 31.5 ps SS, 26.5 TT, 23.9 FF |
+| clock-pin slew at TT | <= 60 ps | 49.1 ps |
 | slew, capacitance, fanout | slew <= 320 ps | no pin over |
 | port budgets | 376 ps in and 470 ps out at the core clock, 4.0 ns on the register port, 2.25 ns on every pin at shift | met, inside the slack above |
 | keep-out, pins, layers | 30 x 30 um southwest, only M6 and M7 above; pins on their edges; signals on M1 to M7 | floorplan check passes on the final layout |
 | throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles (bench, RTL and netlists) |
 | BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles on the final netlist, every macro passes |
-| static IR drop | <= 3% per rail | VSS 1.81% (12.6 mV), VDD 1.56% (10.9 mV) |
-| SLVT share | <= 35% of cells | 3.4% |
+| static IR drop | <= 3% per rail | VSS 1.80% (12.6 mV), VDD 1.56% (10.9 mV) |
+| SLVT share | <= 35% of cells | 4.0% |
 | scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong |
-| standard cells (estimate) | about 50,000 | 128,535 in the synthesized netlist, 147,490 routed |
-| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis, 58.6% routed |
+| standard cells (estimate) | about 50,000 | 128,535 in the synthesized netlist, 140,046 routed |
+| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis |
 | routing and DRC | no violation, signals on M1 to M7 | 0 router markers; DRC and LVS pass |
 | netlist against RTL | proved equal | equiv and rtl pass |
-| power, func at TT | -- | 202.7 mW (153.0 in the macros) |
-| power and IR drop, bist and shift at TT | IR drop <= 3% per rail | bist 189.4 mW, VDD 1.42%, VSS 1.79%; shift 82.7 mW, VDD 0.39%, VSS 0.61% (`make mode-power` on the signed-off build of 3acfee2) |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 27 checks passed (the lock check has nothing to compare in a stand-alone clone); release run SIGNOFF PASS, 28 checks passed |
+| power, func at TT | -- | 202.4 mW |
+| power and IR drop, bist and shift at TT | IR drop <= 3% per rail | bist 189.4 mW, VDD 1.42%, VSS 1.79%; shift 82.2 mW, VDD 0.39%, VSS 0.61% (`make mode-power`) |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 28 checks passed, 8 of 8 planted faults caught (the lock check has nothing to compare in a stand-alone clone) |
 
-The slack left is thin: 7.2 ps of setup at SS and 0.2 ps of hold at FF.
+Release 1.0 gave +7.2 ps of setup, +0.2 ps of hold at FF, 47.5 ps of
+clock-pin slew and 147,490 routed cells (section 2.33).
+The slack left is thin: 5.0 ps of setup at SS and 0.3 ps of hold at FF.
 Both cell counts leave out the 24 macros. The first is every standard cell
 of the synthesized netlist, as the sign-off counts it (Yosys reports 128,559
 instances with the macros); the second is the flow's count of the final
@@ -86,26 +87,26 @@ R5 and release 1.0, which all give 128,535. The cell count is well above the pla
 specification explains why, and it stays below the sign-off's size ceiling
 (`signoff/pending`). The RTL is frozen at commit 4a88c33 (specification,
 section 15.3). The hand-off views were built from the final database of
-release 1.0 by `make handoff`, and their own check passed.
+release 1.1 by `make handoff`, and their own check passed.
 
 Points that stay open:
 
-- The new flow fails sign-off on setup (-5.3 ps at SS), slew (10 pins,
-  up to 349.7 ps against 320) and clock-pin slew (68.7 ps at TT against
-  60). The gap between the ECO's extraction and
-  the final one, and the long chain link, are the next fixes.
-- Release 1.1 then needs one whole `make signoff` from a fresh clone into
-  an empty folder, and a second build of the same commit compared with it
-  at the end of the flow as well (section 2.34 compares two builds through
-  global route).
+- The release run (`signoff run signoff/lre.toml --release`) has not been
+  made on release 1.1.
+- A second build of 88a45ba (run R8b) matches run R8 byte for byte through
+  placement, and in DEF and netlist after the clock tree, but the two clock
+  tree databases differ in 51 bytes of what appear to be internal tables
+  (section 2.36). The comparison at global route and at the end of the flow
+  is still to be made.
+- A hold swap of the ECO could give back a slew swap's flavour, since the
+  hold step does not check slew. It did not happen in runs R7 and R8.
 - The read indices of four register arrays (`coef_k`, `coef_r` and `store`
   in the Wiener solver, `snap` in the self-guided pipe) are wider than the
   arrays, and synthesis ties the unused arms to zero. The specification
   (section 10) shows why no index that is used passes the end. The bench
   does not assert it, because the sign-off's design check fails a bench
   that reaches inside the design, and the RTL is frozen.
-- Margins are thin in release 1.0: 7.2 ps of setup at SS and 0.2 ps of
-  hold at FF.
+- Margins are thin: 5.0 ps of setup at SS and 0.3 ps of hold at FF.
 
 ## Tools
 
