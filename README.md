@@ -12,8 +12,10 @@ commit 88a45ba, with `build/` linked to an empty folder, built the block to
 GDS in one go (run R8) and gave **SIGNOFF PASS** at level `lre` in the func,
 bist and shift modes, with every fault that the configuration plants
 caught, and every own check of the final layout passed (`runs/runs.rst`,
-section 2.36). `make handoff` on that build passed its check. The release
-run (`signoff run signoff/lre.toml --release`) has not been made on it yet.
+section 2.36). `make handoff` on that build passed its check, and the
+release run (`signoff run signoff/lre.toml --release`) on it gave SIGNOFF
+PASS with all nine planted faults caught, among them the hand-off model
+fault that is planted only at a release (section 2.37).
 
 Release 1.0 (commit 5aa35dd, figures of 0ec04c6) was signed off before it
 with SIGNOFF PASS, and its release run passed as well (section 2.33).
@@ -72,7 +74,7 @@ estimate.
 | netlist against RTL | proved equal | equiv and rtl pass |
 | power, func at TT | -- | 202.4 mW |
 | power and IR drop, bist and shift at TT | IR drop <= 3% per rail | bist 189.4 mW, VDD 1.42%, VSS 1.79%; shift 82.2 mW, VDD 0.39%, VSS 0.61% (`make mode-power`) |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 28 checks passed, 8 of 8 planted faults caught (the lock check has nothing to compare in a stand-alone clone) |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 28 checks passed, 8 of 8 planted faults caught; release run SIGNOFF PASS, 29 checks passed, 9 of 9 faults caught (the lock check has nothing to compare in a stand-alone clone) |
 
 Release 1.0 gave +7.2 ps of setup, +0.2 ps of hold at FF, 47.5 ps of
 clock-pin slew and 147,490 routed cells (section 2.33).
@@ -91,8 +93,6 @@ release 1.1 by `make handoff`, and their own check passed.
 
 Points that stay open:
 
-- The release run (`signoff run signoff/lre.toml --release`) has not been
-  made on release 1.1.
 - A second build of 88a45ba (run R8b) matches run R8 byte for byte through
   placement, and in DEF and netlist after the clock tree, but the two clock
   tree databases differ in 51 bytes of what appear to be internal tables
