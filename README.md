@@ -10,12 +10,16 @@ memory BIST, full scan and clock gating.
 This is release 1.1. One `make signoff NUM_THREADS=8` from a fresh clone of
 commit 88a45ba, with `build/` linked to an empty folder, built the block to
 GDS in one go (run R8) and gave **SIGNOFF PASS** at level `lre` in the func,
-bist and shift modes, with every fault that the configuration plants
-caught, and every own check of the final layout passed (`runs/runs.rst`,
-section 2.36). `make handoff` on that build passed its check, and the
-release run (`signoff run signoff/lre.toml --release`) on it gave SIGNOFF
-PASS with all nine planted faults caught, among them the hand-off model
-fault that is planted only at a release (section 2.37).
+bist and shift modes, with every fault that the configuration plants caught,
+and every own check of the final layout passed (`runs/runs.rst`, section
+2.36). `make handoff` on that build passed its check, and the release run
+(`signoff run signoff/lre.toml --release`) on it gave SIGNOFF PASS with all
+nine planted faults caught, among them the hand-off model fault that is
+planted only at a release. A second build of the same commit (run R8b, its
+own fresh clone and empty folder, built in two parts) wrote the same DEF and
+netlist after placement, the clock tree, global route and at the end, the
+same GDS but for its header dates, and the same sign-off verdict and figures
+(section 2.37).
 
 Release 1.0 (commit 5aa35dd, figures of 0ec04c6) was signed off before it
 with SIGNOFF PASS, and its release run passed as well (section 2.33).
@@ -93,11 +97,10 @@ release 1.1 by `make handoff`, and their own check passed.
 
 Points that stay open:
 
-- A second build of 88a45ba (run R8b) matches run R8 byte for byte through
-  placement, and in DEF and netlist after the clock tree, but the two clock
-  tree databases differ in 51 bytes of what appear to be internal tables
-  (section 2.36). The comparison at global route and at the end of the flow
-  is still to be made.
+- The databases of the two builds differ in about 50 bytes from the clock
+  tree stage on, while their DEF, netlist and GDS are equal. The bytes
+  fit four instance headers (one record per cell master in use) made in
+  another order (section 2.37). The cause inside OpenROAD was not traced.
 - A hold swap of the ECO could give back a slew swap's flavour, since the
   hold step does not check slew. It did not happen in runs R7 and R8.
 - The read indices of four register arrays (`coef_k`, `coef_r` and `store`
