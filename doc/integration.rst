@@ -18,10 +18,11 @@ checkout (run R6, flow of commit 3acfee2) and from the whole sign-off run on
 its final database, which gave SIGNOFF PASS (the run record, section 2.33),
 except where a table names an earlier run. Release 1.1 (run R8) has the same
 outline, pins, grid and RTL, and a new placement, tree and routing. Its
-sign-off figures are in the run record, section 2.36, and its hand-off
-views replace those of release 1.0. Tables 4.1 and 4.2 have not been
-measured again on it. Its bist and shift power by ``make mode-power`` was
-189.4 and 82.2 mW, with the IR drops of Table 10.1.
+sign-off figures are in the run record, section 2.36, its release run
+passed (section 2.37), and its hand-off views replace those of release
+1.0. Tables 4.1 and 4.2 give its final database. Its bist and shift power
+by ``make mode-power`` was 189.4 and 82.2 mW, with the IR drops of Table
+10.1.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
 and 4.2, the timing models, the power of Table 10.1 and the IR drops of
@@ -146,19 +147,19 @@ Table 4.1 gives the clock arrival at the register clock pins from the
 the same trees. The port budgets of section 8.2 count from the mean arrival,
 and chip registers that face the block are balanced to it.
 
-.. table:: Table 4.1 Clock arrival at the register clock pins, release 1.0 final database (ps)
+.. table:: Table 4.1 Clock arrival at the register clock pins, release 1.1 final database, run R8 (ps)
 
    =========== =========== ====== ====== ====== ====== ====== ======
    mode        domain      corner sinks  min    mean   max    skew
    =========== =========== ====== ====== ====== ====== ====== ======
-   func, bist  ``clk``     SS     13,713 365.2  387.7  420.4  55.2
-   func, bist  ``clk``     TT     13,713 --     294.1  --     --
-   func, bist  ``clk``     FF     13,713 225.5  243.1  265.6  40.2
-   func, bist  ``reg_clk`` SS     121    131.6  133.0  138.1  6.5
-   func, bist  ``reg_clk`` TT     121    --     98.6   --     --
-   func, bist  ``reg_clk`` FF     121    78.0   79.4   83.5   5.4
-   shift       both        SS     13,834 365.2  388.0  428.3  63.1
-   shift       both        FF     13,834 225.5  243.1  265.6  40.2
+   func, bist  ``clk``     SS     13,713 369.0  389.9  423.9  54.9
+   func, bist  ``clk``     TT     13,713 --     295.3  --     --
+   func, bist  ``clk``     FF     13,713 227.6  244.0  270.6  43.0
+   func, bist  ``reg_clk`` SS     121    132.2  133.8  139.2  7.0
+   func, bist  ``reg_clk`` TT     121    --     99.1   --     --
+   func, bist  ``reg_clk`` FF     121    78.1   79.7   84.1   6.0
+   shift       both        SS     13,834 369.0  390.2  428.7  59.7
+   shift       both        FF     13,834 227.6  244.1  270.6  43.0
    =========== =========== ====== ====== ====== ====== ====== ======
 
 The SS and FF rows come from the flow's clock report of the final database
@@ -166,9 +167,9 @@ and the TT means from the sign-off run, which reports no minimum or maximum
 there. In shift both domains run from ``clk``: the test clock is tapped from
 the ``clk`` tree ahead of its leaves, so the register domain arrives among
 the core flops (R1 tapped it after the whole tree, about 440 ps behind). In
-func and bist the worst of the 358 ``clk`` port registers is 28.8, 22.2 and
-17.3 ps from the mean at SS, TT and FF, within the specification's 47.05 ps,
-and the worst of the 76 ``reg_clk`` port registers 4.3, 3.9 and 3.6 ps.
+func and bist the worst of the 358 ``clk`` port registers is 31.5, 26.5 and
+23.9 ps from the mean at SS, TT and FF, within the specification's 47.05 ps,
+and the worst of the 76 ``reg_clk`` port registers 4.8, 4.4 and 4.1 ps.
 
 4.2 Macro clock lead
 --------------------
@@ -179,20 +180,22 @@ macros' 55 ps input hold. In R6 one unit buffer macro was clocked 20.9 ps
 after its launching flops at SS, because its tap was chosen before the
 global route stage balanced the tree again (runs record, section 2.27). The
 ECO gave the two buffers that clock that macro alone the faster threshold,
-which brought it to 7.0 ps after its launching flops in the release build
-(runs record, sections 2.30 and 2.33).
+which brought it to 7.0 ps after its launching flops in release 1.0
+(runs record, sections 2.30 and 2.33). In release 1.1 every macro is
+clocked ahead of its launching flops at both corners, by at least 2.3 ps
+at SS and 0.2 ps at FF.
 Table 4.2 gives the lead (the launching flops' mean arrival less the
 macro's) and the macro clock arrival, from the flow's clock report of the
 final database, which covers SS and FF only.
 
-.. table:: Table 4.2 Macro clock lead and arrival, release 1.0 final database (ps)
+.. table:: Table 4.2 Macro clock lead and arrival, release 1.1 final database, run R8 (ps)
 
    ============ ====== ============== ============== ============== ==============
    macros       count  lead SS        lead FF        arrival SS     arrival FF
    ============ ====== ============== ============== ============== ==============
-   ``u_ubuf``   8      -7.0 to 77.4   21.6 to 56.2   308.8 to 393.2 185.7 to 220.5
-   ``u_corr``   12     -8.6 to 70.5   -1.0 to 48.7   328.2 to 401.3 197.1 to 243.1
-   ``u_sgr``    4      15.6 to 50.2   20.8 to 36.5   337.4 to 374.3 205.7 to 222.4
+   ``u_ubuf``   8      4.4 to 83.0    26.5 to 59.6   309.0 to 387.6 185.4 to 218.6
+   ``u_corr``   12     2.3 to 65.7    0.2 to 46.8    333.2 to 392.9 199.7 to 239.0
+   ``u_sgr``    4      27.6 to 56.3   31.1 to 43.5   338.1 to 364.9 202.7 to 215.3
    ============ ====== ============== ============== ============== ==============
 
 5 Resets
