@@ -71,6 +71,10 @@ $(ECO1_DIR)/eco1_cones.json: $(ECO1_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v script
 # ----------------------------------------------------------------------------
 ECO1_RUN := BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
 
+# The ECO's routes run alone, so they take more threads than the base's.
+# The count is fixed, since the router's result depends on it.
+ECO1_ROUTE_THREADS := 10
+
 # Netlist edits, placement with chains and global route, detailed route,
 # timing repair of the ECO's paths and a second route where it changed nets.
 # Each step saves its database.
@@ -84,13 +88,13 @@ $(ECO1_DIR)/5_1_eco_place.odb: $(ECO1_DIR)/5_0_eco_edit.odb
 # route takes an hour
 $(ECO1_DIR)/5_2_eco_route.odb: $(ECO1_DIR)/5_1_eco_place.odb
 	python3 scripts/bridge_test.py --netlist $(ECO1_DIR)/5_1_eco_place.v --build $(ECO1_DIR)/bridge_place
-	ECO_STEP=route $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_2_eco_route.log flow/eco1.tcl
+	DETAILED_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) ECO_STEP=route $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_2_eco_route.log flow/eco1.tcl
 
 $(ECO1_DIR)/5_3_eco_repair.odb: $(ECO1_DIR)/5_2_eco_route.odb
 	ECO_STEP=repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_3_eco_repair.log flow/eco1.tcl
 
 $(ECO1_DIR)/5_4_eco_route.odb: $(ECO1_DIR)/5_3_eco_repair.odb
-	ECO_STEP=route_repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_4_eco_route.log flow/eco1.tcl
+	DETAILED_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) ECO_STEP=route_repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_4_eco_route.log flow/eco1.tcl
 
 # Fill, final views and extracted timing by mode, by the base's own script
 $(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/5_4_eco_route.odb flow/finish.tcl

@@ -118,11 +118,13 @@ if {$step eq "repair"} {
   set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
   set_propagated_clock [all_clocks]
   set summary [slack_lines "func+bist"]
-  repair_timing -hold -hold_margin 0
-  repair_timing -setup -setup_margin 0
+  # Sizing keeps each cell's footprint and no buffer of the base is taken
+  # out, so that no cell of the base moves or goes.
+  repair_timing -hold -hold_margin 0 -match_cell_footprint -skip_buffer_removal
+  repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffer_removal -skip_pin_swap
   lappend summary {*}[slack_lines "repaired"]
 
-  # New and resized cells are legalized with the rest locked
+  # New cells are legalized with every cell of the base locked
   set locked {}
   set touched {}
   foreach inst [$block getInsts] {
@@ -716,6 +718,64 @@ foreach name [dict keys $new_names] {
     }
   }
 }
+
+# Base wires that end on a gcell line inside one of their own pins. The
+# router splits wires at its worker edges, and a later worker whose edge lies
+# on such an end takes in the pin while the pin's access points lie beyond
+# that edge, and stops with DRT-1231. These nets are routed again as well.
+set grid [$block getGCellGrid]
+set grid_x {}
+foreach x [$grid getGridX] {
+  dict set grid_x $x 1
+}
+set grid_y {}
+foreach y [$grid getGridY] {
+  dict set grid_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set edge_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set ends {}
+  set previous {}
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set previous {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne {} && $point ne $previous} {
+        foreach end [list $point $previous] {
+          lassign $end x y
+          if {([lindex $point 1] == [lindex $previous 1] && [dict exists $grid_x $x])
+              || ([lindex $point 0] == [lindex $previous 0] && [dict exists $grid_y $y])} {
+            lappend ends $end
+          }
+        }
+      }
+      set previous $point
+    }
+  }
+  if {$ends eq {}} continue
+  foreach iterm [$net getITerms] {
+    foreach shape [$iterm getGeometries] {
+      set rect [lindex $shape 1]
+      foreach end $ends {
+        lassign $end x y
+        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+          dict set edge_nets [$net getName] 1
+        }
+      }
+    }
+  }
+}
+puts "ECO 1: [dict size $edge_nets] base nets end on a gcell line inside a pin"
+foreach name [dict keys $edge_nets] {
+  dict set reroute $name 1
+}
+
 set rerouted {}
 foreach name [lsort [dict keys $reroute]] {
   set net [$block findNet $name]
