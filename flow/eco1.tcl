@@ -16,6 +16,70 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 }
 
 # ----------------------------------------------------------------------------
+# Base held during the repairs
+# ----------------------------------------------------------------------------
+# Every net of the base outside the ECO, and every base cell with no pin on
+# an ECO net, is dont_touch while the repairs run. A cell on an ECO net
+# stays free, as a buffer cannot go in front of a dont_touch load.
+proc hold_base {block eco_nets new_cells} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![dict exists $eco_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  set insts {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    set free 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $eco_nets [$net getName]]} {
+        set free 1
+        break
+      }
+    }
+    if {!$free} {
+      $inst setDoNotTouch 1
+      lappend insts $inst
+    }
+  }
+  return [list $nets $insts]
+}
+
+proc release_base {held} {
+  foreach object [concat {*}$held] {
+    $object setDoNotTouch 0
+  }
+}
+
+# The kit's Liberty has no footprints, so a base cell that the repairs sized
+# gets its old drive back in the threshold flavour they chose, and keeps its
+# width.
+proc restore_widths {block masters} {
+  set db [ord::get_db]
+  set restored 0
+  dict for {name old} $masters {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    if {[$master getName] eq $old} continue
+    set old_master [$db findMaster $old]
+    if {[$master getWidth] == [$old_master getWidth]} continue
+    regexp {_ASAP7_75t_[A-Z]+$} [$master getName] flavour
+    set same [$db findMaster [regsub {_ASAP7_75t_[A-Z]+$} $old $flavour]]
+    if {$same ne "NULL" && [$same getWidth] == [$old_master getWidth]} {
+      $inst swapMaster $same
+    } else {
+      $inst swapMaster $old_master
+    }
+    incr restored
+  }
+  return $restored
+}
+
+# ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 # The router keeps the wires of the base and routes the nets that lost
@@ -25,7 +89,7 @@ if {$step in {route route_repair}} {
   set source [expr {$step eq "route" ? "5_1_eco_place" : "5_3_eco_repair"}]
   set target [expr {$step eq "route" ? "5_2_eco_route" : "5_4_eco_route"}]
   read_db $build/$source.odb
-  if {$step eq "route_repair" && [string match "*nets to route again 0*" [exec cat $reports/5_eco_repair.txt]]} {
+  if {$step eq "route_repair" && [regexp -line {^nets to route again +0$} [exec cat $reports/5_eco_repair.txt]]} {
     puts "ECO 1: the timing repair changed no net"
     write_db $build/$target.odb
     exit
@@ -104,7 +168,7 @@ if {$step eq "repair"} {
   }
   set before_places {}
   foreach inst [$block getInsts] {
-    dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
   }
   set before_nets {}
   foreach net [$block getNets] {
@@ -118,25 +182,63 @@ if {$step eq "repair"} {
   set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
   set_propagated_clock [all_clocks]
   set summary [slack_lines "func+bist"]
-  # Sizing keeps each cell's footprint and no buffer of the base is taken
-  # out, so that no cell of the base moves or goes.
-  repair_timing -hold -hold_margin 0 -match_cell_footprint -skip_buffer_removal
-  repair_timing -setup -setup_margin 0 -match_cell_footprint -skip_buffer_removal -skip_pin_swap
+  # The repairs size and buffer the ECO's own cells and nets with the base
+  # held, as in the placement step. Cells of the base may then change
+  # threshold only, which keeps their widths and wires.
+  set handle [open $reports/5_eco_new_cells.txt]
+  set new_cells {}
+  foreach name [split [string trim [read $handle]] \n] {
+    dict set new_cells $name 1
+  }
+  close $handle
+  set eco_nets {}
+  foreach name [dict keys $new_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco1: no cell $name of the ECO in the routed database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set eco_nets [$net getName] 1
+      }
+    }
+  }
+  set before_masters {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} {
+      dict set before_masters [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+  set held [hold_base $block $eco_nets $new_cells]
+  repair_timing -hold -hold_margin 0 -skip_buffer_removal
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap
+  release_base $held
+  puts "ECO 1: [restore_widths $block $before_masters] base cells got their old drive back"
+  repair_timing -setup -setup_margin 0 -sequence vt_swap
   lappend summary {*}[slack_lines "repaired"]
 
-  # New cells are legalized with every cell of the base locked
+  # New and resized cells of the ECO are legalized, the rest locked
   set locked {}
   set touched {}
+  set swapped {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_places $name]} {
       dict set touched $name 1
       continue
     }
-    if {[lindex [dict get $before_places $name] 1] ne [[$inst getMaster] getName]} {
+    set changed [expr {[lindex [dict get $before_places $name] 1] ne [[$inst getMaster] getName]}]
+    if {$changed && [dict exists $new_cells $name]} {
       dict set touched $name 1
+    } elseif {$changed} {
+      # A threshold swap keeps the pins, so the wires stay
+      if {[[$inst getMaster] getWidth] != [lindex [dict get $before_places $name] 2]} {
+        error "eco1: base cell $name changed its width in the repair"
+      }
+      lappend swapped $name
     }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && !($changed && [dict exists $new_cells $name])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -146,6 +248,14 @@ if {$step eq "repair"} {
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_places $name] && ![dict exists $new_cells $name]
+        && [lindex [dict get $before_places $name] 0] ne [$inst getLocation]} {
+      error "eco1: base cell $name moved in the repair"
+    }
   }
 
   set rerouted 0
@@ -173,12 +283,16 @@ if {$step eq "repair"} {
   set handle [open $reports/5_eco_repair.txt w]
   puts $handle [join $summary \n]
   puts $handle [format "cells new or resized      %6d" [dict size $touched]]
+  puts $handle [format "base cells swapped        %6d" [llength $swapped]]
   puts $handle [format "nets to route again       %6d" $rerouted]
   foreach name [lsort [dict keys $touched]] {
     puts $handle "repaired $name"
   }
+  foreach name [lsort $swapped] {
+    puts $handle "swapped  $name"
+  }
   close $handle
-  puts [exec head -8 $reports/5_eco_repair.txt]
+  puts [exec head -9 $reports/5_eco_repair.txt]
   write_db $build/5_3_eco_repair.odb
   exit
 }
@@ -550,9 +664,13 @@ foreach item $added_registers {
   dict set new_names [[lindex $item 0] getName] 1
 }
 set before_places {}
+set before_masters {}
+set before_widths {}
 foreach inst [$block getInsts] {
   if {![dict exists $new_names [$inst getName]]} {
     dict set before_places [$inst getName] [$inst getLocation]
+    dict set before_masters [$inst getName] [[$inst getMaster] getName]
+    dict set before_widths [$inst getName] [[$inst getMaster] getWidth]
   }
 }
 
@@ -700,6 +818,86 @@ if {$moved} {
 }
 
 # ----------------------------------------------------------------------------
+# Electrical and timing repair of the new nets
+# ----------------------------------------------------------------------------
+# The copied cones come from synthesis without buffers, so a register that
+# now feeds the compare of every bank has a fanout of over 80 and a slew of
+# about 2 ns. The flow's repairs buffer and size the ECO's cells on the
+# placement estimate, with the setup margin of the base's global route,
+# while the base is held. Threshold swaps in the base and hold wait for the
+# extracted parasitics of the repair after the route: on the placement
+# estimate the clock wires read up to 50 ps of hold misses on scan paths
+# that pass at sign-off.
+set ::clock_tree_built 1
+read_sdc flow/lre_flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
+foreach pattern [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R] {
+  set cells [get_lib_cells -quiet $pattern]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+set eco_nets [dict merge $edited_nets $stitched_nets]
+foreach name [dict keys $new_names] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set eco_nets [$net getName] 1
+    }
+  }
+}
+set held [hold_base $block $eco_nets $new_names]
+estimate_parasitics -placement
+set_max_transition $::env(MAX_SLEW_PS) [current_design]
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) \
+  -skip_buffer_removal -skip_pin_swap -max_passes 4
+release_base $held
+set restored [restore_widths $block $before_masters]
+puts "ECO 1: $restored base cells got their old drive back"
+
+# Cells of the base keep their widths, and only the new ones move
+set buffers 0
+set swapped {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_places $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    if {[[$inst getMaster] getName] ne [dict get $before_masters $name]} {
+      lappend swapped $name
+      if {[[$inst getMaster] getWidth] != [dict get $before_widths $name]} {
+        error "eco1: base cell $name changed its width in the repairs"
+      }
+    }
+  } elseif {![dict exists $new_names $name]} {
+    incr buffers
+  }
+}
+puts "ECO 1: repairs added $buffers cells and swapped the threshold of [llength $swapped] base cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_places $name] && [dict get $before_places $name] ne [$inst getLocation]} {
+    error "eco1: base cell $name moved in the repairs"
+  }
+  if {![dict exists $before_places $name] && ![dict exists $new_names $name]} {
+    dict set new_names $name 1
+    lappend new_insts $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
 # Every net whose pins the edits or the chains changed, and every net of a
@@ -803,6 +1001,8 @@ foreach line $edit_lines {
     puts $handle $line
   }
 }
+puts $handle [format "cells of the repairs      %6d" $buffers]
+puts $handle [format "base cells swapped        %6d" [llength $swapped]]
 puts $handle [format "nets to route again       %6d" [llength $rerouted]]
 puts $handle ""
 foreach item $added_registers {
@@ -816,6 +1016,13 @@ foreach line $edit_lines {
 }
 foreach name $rerouted {
   puts $handle "rerouted $name"
+}
+close $handle
+
+# The cells that the ECO added, for the repair after the route
+set handle [open $reports/5_eco_new_cells.txt w]
+foreach name [lsort [dict keys $new_names]] {
+  puts $handle $name
 }
 close $handle
 puts [exec head -8 $reports/5_eco_changes.txt]
