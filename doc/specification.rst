@@ -703,7 +703,9 @@ section 5.2), inside the specification's 40,000.
 ECO 1 is built as an engineering change on the routed database of release
 1.1. The release 1.1 RTL, flow scripts and database stay as they are, and
 the ECO adds the new flops and their input logic, removes the gates that no
-longer drive anything, and routes the changed nets again. Each added flop is
+longer drive anything, and routes the changed nets again. The added logic is
+buffered and sized within the ECO, while every cell of the base keeps its
+place and width and may change only its threshold flavour. Each added flop is
 placed and clocked beside a flop of the same clock leaf and stitched into
 that flop's chain, so the 16 chains stay within 10% of each other. Release
 1.2 is release 1.1 with ECO 1.

@@ -75,10 +75,20 @@ ECO1_RUN := BASE_DIR=$(BUILD_DIR) BUILD_DIR=$(ECO1_DIR) $(OPENROAD)
 # The count is fixed, since the router's result depends on it.
 ECO1_ROUTE_THREADS := 10
 
-# Netlist edits, placement with chains and global route, detailed route,
-# timing repair of the ECO's paths and a second route where it changed nets.
-# Each step saves its database.
-$(ECO1_DIR)/5_0_eco_edit.odb: $(BUILD_DIR)/6_final.odb $(ECO1_DIR)/eco1_cones.json flow/eco1.tcl
+# The layout steps follow the content of their scripts and settings, as the
+# base's stages do
+ECO1_LAYOUT_INPUTS := flow/config.mk flow/backend_config.mk flow/lre_flow.sdc flow/eco1.tcl
+ECO1_FINISH_INPUTS := flow/config.mk flow/backend_config.mk flow/clock_report.tcl $(SDC_FILES) flow/finish.tcl
+
+$(ECO1_STAMPS)/%.sha: FORCE
+	@mkdir -p $(ECO1_STAMPS)
+	@cat $(ECO1_$*_INPUTS) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Netlist edits, placement with chains, repairs and global route, detailed
+# route, timing repair of the ECO's paths and a second route where it
+# changed nets. Each step saves its database.
+$(ECO1_DIR)/5_0_eco_edit.odb: $(BUILD_DIR)/6_final.odb $(ECO1_DIR)/eco1_cones.json $(ECO1_STAMPS)/LAYOUT.sha
 	ECO_STEP=edit $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_0_eco_edit.log flow/eco1.tcl
 
 $(ECO1_DIR)/5_1_eco_place.odb: $(ECO1_DIR)/5_0_eco_edit.odb
@@ -97,7 +107,7 @@ $(ECO1_DIR)/5_4_eco_route.odb: $(ECO1_DIR)/5_3_eco_repair.odb
 	DETAILED_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) ECO_STEP=route_repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_4_eco_route.log flow/eco1.tcl
 
 # Fill, final views and extracted timing by mode, by the base's own script
-$(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/5_4_eco_route.odb flow/finish.tcl
+$(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/5_4_eco_route.odb $(ECO1_STAMPS)/FINISH.sha
 	BUILD_DIR=$(ECO1_DIR) FINISH_FROM=5_4_eco_route \
 	  $(OPENROAD) -log $(ECO1_DIR)/logs/6_finish.log flow/finish.tcl
 	mkdir -p $(ECO1_DIR)/reports

@@ -826,8 +826,8 @@ if {$moved} {
 # placement estimate, with the setup margin of the base's global route,
 # while the base is held. Threshold swaps in the base and hold wait for the
 # extracted parasitics of the repair after the route: on the placement
-# estimate the clock wires read up to 50 ps of hold misses on scan paths
-# that pass at sign-off.
+# estimate scan paths of the base read hold misses of up to 50 ps that
+# pass at sign-off.
 set ::clock_tree_built 1
 read_sdc flow/lre_flow.sdc
 set_propagated_clock [all_clocks]
