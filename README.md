@@ -73,23 +73,27 @@ database stay as they are:
   change report, goals on the cells added, removed and moved and the nets
   rerouted, the bridged-bit bench, and a fault for each own check.
 
-State of ECO 1 (run E1, on run R8's final database; `runs/runs.rst`,
-section 2.38, and `runs/excerpts/eco1_e1.txt`):
+State of ECO 1 (runs E1 to E3, on run R8's final database;
+`runs/runs.rst`, sections 2.38 and 2.39, and `runs/excerpts/eco1_e1.txt`
+and `runs/excerpts/eco1_e3.txt`):
 
 | check | result |
 |---|---|
 | bridged-bit runs, release 1.1 RTL and final netlist | fail as expected: 1 of 7 pass (the run without a bridge) |
-| bridged-bit runs, ECO RTL and placed ECO netlist | 7 of 7 pass, 5,131 cycles a run |
+| bridged-bit runs, ECO RTL and placed ECO netlist | 7 of 7 pass, 5,131 cycles a run (E1, and E3 after the repairs before its route) |
 | sign-off function checks of the patched copy | design, bench, coverage (99.3% lines, 98.9% branches), mutants (29 of 30, 19 of 20) pass |
 | change list | 1,132 of 31,379 endpoints changed; 40 flops and 2,884 gates added, 973 gates kept with inputs moved, 2,736 gates removed |
-| placement | 2,924 new cells legalized with every base cell locked, none moved; `signoff run --early` passes |
-| detailed route | **stopped**: 3,587 violations after two passes, then `DRT-1231` on a pin of an untouched flop |
-| timing, extraction, ECO sign-off, hand-off of the ECO | not run, as no routed database exists yet |
+| placement and repairs before the route | 2,924 new cells and 37 buffers of the electrical repair legalized with every base cell locked, none moved; 2 base cells changed threshold; 6,757 nets lost their wires (E3) |
+| detailed route | the stop of E1 (`DRT-1231`) is traced to base wires that end on a gcell line inside their own pin, and those 181 nets are routed again; E2 and E3 routed to 0 violations |
+| timing after the route | E2: -1,399.6 ps at SS on the bank compare, from a fanout of 84 that the copied cones kept; fixed by the repairs before the route. E3: -81.0 ps at SS and -1.9 ps of hold at FF after the route, +1.2 ps and +0.1 ps after the repair (one hold buffer, one cloned gate, 10 ECO cells sized, 8 base cells swapped in threshold), on OpenROAD's extraction and the flow's merged SDC, not yet the sign-off's |
+| second route, finish, ECO sign-off, hand-off of the ECO | not done: the second route of the 33 repaired nets was started and stopped at the end of the working session |
 
 Release 1.2 is therefore not signed off, and the hand-off views of release
-1.1 stay the current ones. The next step is the router's stop on a pin of
-the base: the cause was not traced, and a whole `make signoff` of base and
-ECO in one go has not been run.
+1.1 stay the current ones. A whole `make signoff` of base and ECO in one go
+has not been run. It cannot end within one working session of eight hours
+on this machine: the base took 4 h 55 min from its clock tree in run R8b,
+its sign-off about 1 h 25 min, and the ECO's route alone 1 h 35 min to
+2 h 21 min on 10 threads.
 
 Coupling between bits that are not neighbours is still not covered by two
 backgrounds.
@@ -170,7 +174,7 @@ Points that stay open:
   55 ps the worst hold at FF in bist mode would be -4.7 ps (design review,
   section 3). This was found by the review of ECO 1 and is not fixed.
 - Release 1.1 misses a bridge between neighbouring bit lines of a macro
-  (the bridged-bit test above). ECO 1 answers it and is not finished.
+  (the bridged-bit test above). ECO 1 answers it and is not signed off.
 
 ## Tools
 
