@@ -212,7 +212,7 @@ floorplan check.
 | `make eco` | `5_eco.odb`: threshold swaps chosen on extracted parasitics (the clock buffers of a late macro first, then setup and hold on data paths) and applied to the routed database, which needs no new routing |
 | `make eco-reroute` | the rerouting ECO (hold buffers, sizing and swaps, changed nets routed again); its detailed route did not converge on R4 |
 | `make finish` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.gds`, timing per mode and corner |
-| `make eco1` | ECO 1 on `build/lre/6_final.odb`: patched copy, its synthesis and change list, then edit, placement and chains, route, timing repair, second route where needed, finish and GDS in `build/lre_eco1` |
+| `make eco1` | ECO 1 on `build/lre/6_final.odb`: patched copy, its synthesis and change list, then edit, placement and chains, repairs of the new cells with the base held, route, timing repair, second route where needed, finish and GDS in `build/lre_eco1` |
 | `make eco1-checks` | the own checks of the ECO's layout, the four-state run of the patched RTL and the bridged-bit runs on RTL and final netlist |
 | `make handoff` | `build/lre_eco1/handoff`, from the ECO's final database: timing model per mode and corner, abstract LEF, GDS, netlist, SPEF, SDC, chain order (`make handoff-views` builds them for `BUILD_DIR`) |
 | `make mode-power` | power at TT and static IR drop per rail in bist and shift mode, from gate-level simulations of the final netlist |
