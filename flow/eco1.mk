@@ -101,6 +101,7 @@ $(ECO1_DIR)/5_2_eco_route.odb: $(ECO1_DIR)/5_1_eco_place.odb
 	DETAILED_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) ECO_STEP=route $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_2_eco_route.log flow/eco1.tcl
 
 $(ECO1_DIR)/5_3_eco_repair.odb: $(ECO1_DIR)/5_2_eco_route.odb
+	ECO_STEP=extract $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_3_eco_extract.log flow/eco1.tcl
 	ECO_STEP=repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_3_eco_repair.log flow/eco1.tcl
 
 $(ECO1_DIR)/5_4_eco_route.odb: $(ECO1_DIR)/5_3_eco_repair.odb

@@ -105,6 +105,22 @@ if {$step in {route route_repair}} {
 }
 
 # ----------------------------------------------------------------------------
+# Extraction of the routed ECO
+# ----------------------------------------------------------------------------
+# OpenRCX rewrites every wire of the block in its own order, without the
+# router's patches. The router then read those wires as 2.5 million
+# violations, so the extraction runs in a session of its own that writes
+# only the SPEF, and the repair reads the routed database untouched.
+if {$step eq "extract"} {
+  read_db $build/5_2_eco_route.odb
+  source $::env(SET_RC_TCL)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/5_eco_repair.spef
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair on the routed ECO
 # ----------------------------------------------------------------------------
 # On extracted parasitics every endpoint of the base keeps its positive
@@ -136,9 +152,6 @@ if {$step eq "repair"} {
     }
   }
 
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build/5_eco_repair.spef
   foreach corner {ss tt ff} {
     read_spef -corner $corner $build/5_eco_repair.spef
   }
