@@ -112,6 +112,9 @@ if {$step in {route route_repair}} {
 # violations, so the extraction runs in a session of its own that writes
 # only the SPEF, and the repair reads the routed database untouched.
 if {$step eq "extract"} {
+  foreach lib $::env(LIBS_SS) {
+    read_liberty $lib
+  }
   read_db $build/5_2_eco_route.odb
   source $::env(SET_RC_TCL)
   define_process_corner -ext_model_index 0 X
