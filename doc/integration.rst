@@ -284,7 +284,12 @@ The hand-off contains a Liberty model for each mode and corner, the abstract
 LEF, the GDS, the netlist, the SPEF, one self-contained SDC for each mode,
 the chain order and the register map, listed with sizes and checksums in its
 ``README.txt``. ASAP7 has one set of extraction rules, so one SPEF serves
-every corner. Table 8.1 gives the model to use in each mode.
+every corner. From release 1.2 on, ``make handoff`` writes the views from
+the final database of ECO 1 into ``build/lre_eco1/handoff``. The chain
+order is traced in the ECO's final netlist, whose chains hold the ECO's 40
+added flops, and the hand-off check finds each macro of the register map in
+that netlist. Table 8.1 gives the model to use in
+each mode.
 
 .. table:: Table 8.1 Timing models
 

@@ -79,6 +79,62 @@ proc restore_widths {block masters} {
   return $restored
 }
 
+# Nets whose wire ends on a gcell line inside one of their own pins. The
+# router splits wires at its worker edges, and a later worker whose edge lies
+# on such an end takes in the pin while the pin's access points lie beyond
+# that edge, and stops with DRT-1231. Such nets are routed again as well.
+proc edge_nets {block skip} {
+  set grid [$block getGCellGrid]
+  set grid_x {}
+  foreach x [$grid getGridX] {
+    dict set grid_x $x 1
+  }
+  set grid_y {}
+  foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+  }
+  set decoder [odb::dbWireDecoder]
+  set edge_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set ends {}
+    set previous {}
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set previous {}
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous ne {} && $point ne $previous} {
+          foreach end [list $point $previous] {
+            lassign $end x y
+            if {([lindex $point 1] == [lindex $previous 1] && [dict exists $grid_x $x])
+                || ([lindex $point 0] == [lindex $previous 0] && [dict exists $grid_y $y])} {
+              lappend ends $end
+            }
+          }
+        }
+        set previous $point
+      }
+    }
+    if {$ends eq {}} continue
+    foreach iterm [$net getITerms] {
+      foreach shape [$iterm getGeometries] {
+        set rect [lindex $shape 1]
+        foreach end $ends {
+          lassign $end x y
+          if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
+            dict set edge_nets [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+  return $edge_nets
+}
+
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
@@ -274,11 +330,16 @@ if {$step eq "repair"} {
     }
   }
 
+  # The first route leaves wire ends on gcell lines too
+  set edges [edge_nets $block {}]
+  puts "ECO 1: [dict size $edges] nets end on a gcell line inside a pin"
+
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
-    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]
+                       || [dict exists $edges $name]}]
     if {!$changed} {
       foreach iterm [$net getITerms] {
         if {[dict exists $touched [[$iterm getInst] getName]]} {
@@ -301,6 +362,7 @@ if {$step eq "repair"} {
   puts $handle [format "cells new or resized      %6d" [dict size $touched]]
   puts $handle [format "base cells swapped        %6d" [llength $swapped]]
   puts $handle [format "nets to route again       %6d" $rerouted]
+  puts $handle [format "of them at gcell lines    %6d" [dict size $edges]]
   foreach name [lsort [dict keys $touched]] {
     puts $handle "repaired $name"
   }
@@ -308,7 +370,7 @@ if {$step eq "repair"} {
     puts $handle "swapped  $name"
   }
   close $handle
-  puts [exec head -9 $reports/5_eco_repair.txt]
+  puts [exec head -10 $reports/5_eco_repair.txt]
   write_db $build/5_3_eco_repair.odb
   exit
 }
@@ -933,58 +995,7 @@ foreach name [dict keys $new_names] {
   }
 }
 
-# Base wires that end on a gcell line inside one of their own pins. The
-# router splits wires at its worker edges, and a later worker whose edge lies
-# on such an end takes in the pin while the pin's access points lie beyond
-# that edge, and stops with DRT-1231. These nets are routed again as well.
-set grid [$block getGCellGrid]
-set grid_x {}
-foreach x [$grid getGridX] {
-  dict set grid_x $x 1
-}
-set grid_y {}
-foreach y [$grid getGridY] {
-  dict set grid_y $y 1
-}
-set decoder [odb::dbWireDecoder]
-set edge_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $reroute [$net getName]]} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set ends {}
-  set previous {}
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-      set previous {}
-    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-      set point [lrange [$decoder getPoint] 0 1]
-      if {$previous ne {} && $point ne $previous} {
-        foreach end [list $point $previous] {
-          lassign $end x y
-          if {([lindex $point 1] == [lindex $previous 1] && [dict exists $grid_x $x])
-              || ([lindex $point 0] == [lindex $previous 0] && [dict exists $grid_y $y])} {
-            lappend ends $end
-          }
-        }
-      }
-      set previous $point
-    }
-  }
-  if {$ends eq {}} continue
-  foreach iterm [$net getITerms] {
-    foreach shape [$iterm getGeometries] {
-      set rect [lindex $shape 1]
-      foreach end $ends {
-        lassign $end x y
-        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} {
-          dict set edge_nets [$net getName] 1
-        }
-      }
-    }
-  }
-}
+set edge_nets [edge_nets $block $reroute]
 puts "ECO 1: [dict size $edge_nets] base nets end on a gcell line inside a pin"
 foreach name [dict keys $edge_nets] {
   dict set reroute $name 1
