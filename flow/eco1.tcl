@@ -135,6 +135,19 @@ proc edge_nets {block skip} {
   return $edge_nets
 }
 
+# Signal nets with two pins or more and no wire
+proc open_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
@@ -145,17 +158,32 @@ if {$step in {route route_repair}} {
   set source [expr {$step eq "route" ? "5_1_eco_place" : "5_3_eco_repair"}]
   set target [expr {$step eq "route" ? "5_2_eco_route" : "5_4_eco_route"}]
   read_db $build/$source.odb
-  if {$step eq "route_repair" && [regexp -line {^nets to route again +0$} [exec cat $reports/5_eco_repair.txt]]} {
+  set block [ord::get_db_block]
+  if {$step eq "route_repair" && [open_nets $block] eq {}
+      && [regexp -line {^nets to route again +0$} [exec cat $reports/5_eco_repair.txt]]} {
     puts "ECO 1: the timing repair changed no net"
     write_db $build/$target.odb
     exit
   }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CLOCK_ROUTING_LAYERS)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+  set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
   set_thread_count $::env(DETAILED_ROUTE_THREADS)
+
+  # The incremental updates of the earlier steps gave 337 new nets of run E3
+  # no guide, and the router leaves a net without a guide unrouted. On a
+  # routed database global_route routes exactly the nets without a wire.
+  puts "ECO 1: [llength [open_nets $block]] nets without a wire before the route"
+  global_route -congestion_report_file $reports/${target}_congestion.rpt
+
   detailed_route -output_drc $reports/5_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERS) -verbose 1
   check_antennas -report_file $reports/${target}_antennas.rpt
+  set open [open_nets $block]
+  if {$open ne {}} {
+    error "eco1: [llength $open] nets have no wire after the route, [lindex $open 0] among them"
+  }
   write_db $build/$target.odb
   exit
 }
