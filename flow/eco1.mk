@@ -86,8 +86,8 @@ $(ECO1_STAMPS)/%.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Netlist edits, placement with chains, repairs and global route, detailed
-# route, timing repair of the ECO's paths and a second route where it
-# changed nets. Each step saves its database.
+# route, then two rounds of electrical and timing repair of the ECO's nets,
+# each with a route where it changed nets. Each step saves its database.
 $(ECO1_DIR)/5_0_eco_edit.odb: $(BUILD_DIR)/6_final.odb $(ECO1_DIR)/eco1_cones.json $(ECO1_STAMPS)/LAYOUT.sha
 	ECO_STEP=edit $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_0_eco_edit.log flow/eco1.tcl
 
@@ -101,15 +101,24 @@ $(ECO1_DIR)/5_2_eco_route.odb: $(ECO1_DIR)/5_1_eco_place.odb
 	DETAILED_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) ECO_STEP=route $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_2_eco_route.log flow/eco1.tcl
 
 $(ECO1_DIR)/5_3_eco_repair.odb: $(ECO1_DIR)/5_2_eco_route.odb
-	ECO_STEP=extract $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_3_eco_extract.log flow/eco1.tcl
-	ECO_STEP=repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_3_eco_repair.log flow/eco1.tcl
+	ECO_ROUND=1 ECO_STEP=extract $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_3_eco_extract.log flow/eco1.tcl
+	ECO_ROUND=1 ECO_STEP=repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_3_eco_repair.log flow/eco1.tcl
 
 $(ECO1_DIR)/5_4_eco_route.odb: $(ECO1_DIR)/5_3_eco_repair.odb
-	DETAILED_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) ECO_STEP=route_repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_4_eco_route.log flow/eco1.tcl
+	ECO_ROUND=1 DETAILED_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) ECO_STEP=route_repair $(ECO1_RUN) \
+	  -log $(ECO1_DIR)/logs/5_4_eco_route.log flow/eco1.tcl
+
+$(ECO1_DIR)/5_5_eco_repair.odb: $(ECO1_DIR)/5_4_eco_route.odb
+	ECO_ROUND=2 ECO_STEP=extract $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_5_eco_extract.log flow/eco1.tcl
+	ECO_ROUND=2 ECO_STEP=repair $(ECO1_RUN) -log $(ECO1_DIR)/logs/5_5_eco_repair.log flow/eco1.tcl
+
+$(ECO1_DIR)/5_6_eco_route.odb: $(ECO1_DIR)/5_5_eco_repair.odb
+	ECO_ROUND=2 DETAILED_ROUTE_THREADS=$(ECO1_ROUTE_THREADS) ECO_STEP=route_repair $(ECO1_RUN) \
+	  -log $(ECO1_DIR)/logs/5_6_eco_route.log flow/eco1.tcl
 
 # Fill, final views and extracted timing by mode, by the base's own script
-$(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/5_4_eco_route.odb $(ECO1_STAMPS)/FINISH.sha
-	BUILD_DIR=$(ECO1_DIR) FINISH_FROM=5_4_eco_route \
+$(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/5_6_eco_route.odb $(ECO1_STAMPS)/FINISH.sha
+	BUILD_DIR=$(ECO1_DIR) FINISH_FROM=5_6_eco_route \
 	  $(OPENROAD) -log $(ECO1_DIR)/logs/6_finish.log flow/finish.tcl
 	mkdir -p $(ECO1_DIR)/reports
 	cp $(BUILD_DIR)/reports/floorplan_area.txt $(ECO1_DIR)/reports/

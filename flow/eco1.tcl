@@ -149,18 +149,31 @@ proc open_nets {block} {
 }
 
 # ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+# Each round extracts a routed database, repairs it and routes the changed
+# nets again. The first repair of run E3 saw neither the 337 nets that the
+# first route had left open nor the slew of the long compare nets, so a
+# second round starts from the first one's route.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set routed   [lindex {5_2_eco_route 5_4_eco_route} [expr {$round - 1}]]
+set repaired [lindex {5_3_eco_repair 5_5_eco_repair} [expr {$round - 1}]]
+set rerouted_db [lindex {5_4_eco_route 5_6_eco_route} [expr {$round - 1}]]
+set repair_report $reports/5_eco_repair_$round.txt
+set repair_spef $build/5_eco_repair_$round.spef
+
+# ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 # The router keeps the wires of the base and routes the nets that lost
-# theirs. The second route follows the timing repair, and only where the
-# repair changed a net.
+# theirs. A route after a repair runs only where the repair changed a net.
 if {$step in {route route_repair}} {
-  set source [expr {$step eq "route" ? "5_1_eco_place" : "5_3_eco_repair"}]
-  set target [expr {$step eq "route" ? "5_2_eco_route" : "5_4_eco_route"}]
+  set source [expr {$step eq "route" ? "5_1_eco_place" : $repaired}]
+  set target [expr {$step eq "route" ? "5_2_eco_route" : $rerouted_db}]
   read_db $build/$source.odb
   set block [ord::get_db_block]
   if {$step eq "route_repair" && [open_nets $block] eq {}
-      && [regexp -line {^nets to route again +0$} [exec cat $reports/5_eco_repair.txt]]} {
+      && [regexp -line {^nets to route again +0$} [exec cat $repair_report]]} {
     puts "ECO 1: the timing repair changed no net"
     write_db $build/$target.odb
     exit
@@ -199,11 +212,11 @@ if {$step eq "extract"} {
   foreach lib $::env(LIBS_SS) {
     read_liberty $lib
   }
-  read_db $build/5_2_eco_route.odb
+  read_db $build/$routed.odb
   source $::env(SET_RC_TCL)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $build/5_eco_repair.spef
+  write_spef $repair_spef
   exit
 }
 
@@ -225,7 +238,7 @@ if {$step eq "repair"} {
   foreach lib $::env(LIBS_FF) {
     read_liberty -corner ff $lib
   }
-  read_db $build/5_2_eco_route.odb
+  read_db $build/$routed.odb
   set block [ord::get_db_block]
   source $::env(SET_RC_TCL)
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -240,7 +253,7 @@ if {$step eq "repair"} {
   }
 
   foreach corner {ss tt ff} {
-    read_spef -corner $corner $build/5_eco_repair.spef
+    read_spef -corner $corner $repair_spef
   }
 
   proc slack_lines {label} {
@@ -291,6 +304,13 @@ if {$step eq "repair"} {
     dict set new_cells $name 1
   }
   close $handle
+  for {set earlier 1} {$earlier < $round} {incr earlier} {
+    set handle [open $reports/5_eco_repair_$earlier.txt]
+    foreach {line name} [regexp -all -inline -line {^repaired (\S+)$} [read $handle]] {
+      dict set new_cells $name 1
+    }
+    close $handle
+  }
   set eco_nets {}
   foreach name [dict keys $new_cells] {
     set inst [$block findInst $name]
@@ -311,6 +331,23 @@ if {$step eq "repair"} {
     }
   }
   set held [hold_base $block $eco_nets $new_cells]
+
+  # Electrical repair of the ECO's nets on the extracted wires. The routed
+  # background net of the bank compares spans the die with 32 loads and read
+  # 978 ps of slew at SS in run E3, where the placement estimate had passed
+  # it, so long wires are split by length (half of that net's) as well.
+  proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    return [regexp -all {\(VIOLATED\)} [sta::redirect_string_end]]
+  }
+  set_max_transition $::env(MAX_SLEW_PS) [current_design]
+  set_max_fanout $::env(MAX_FANOUT) [current_design]
+  set design_before [slew_violators]
+  repair_design -max_wire_length 150
+  set design_after [slew_violators]
+  puts "ECO 1: pins over the flow's slew, load or fanout limits $design_before before, $design_after after"
+
   repair_timing -hold -hold_margin 0 -skip_buffer_removal
   repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_pin_swap
   release_base $held
@@ -385,8 +422,9 @@ if {$step eq "repair"} {
   }
   global_route -end_incremental
 
-  set handle [open $reports/5_eco_repair.txt w]
+  set handle [open $repair_report w]
   puts $handle [join $summary \n]
+  puts $handle [format "pins over the flow limits %6d before, %d after" $design_before $design_after]
   puts $handle [format "cells new or resized      %6d" [dict size $touched]]
   puts $handle [format "base cells swapped        %6d" [llength $swapped]]
   puts $handle [format "nets to route again       %6d" $rerouted]
@@ -398,8 +436,8 @@ if {$step eq "repair"} {
     puts $handle "swapped  $name"
   }
   close $handle
-  puts [exec head -10 $reports/5_eco_repair.txt]
-  write_db $build/5_3_eco_repair.odb
+  puts [exec head -11 $repair_report]
+  write_db $build/$repaired.odb
   exit
 }
 

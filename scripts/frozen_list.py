@@ -25,7 +25,7 @@ HEADER = """\
 [frozen]
 start  = "build/lre/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the flops of the second BIST background, each a new sink of the clock leaf of the flop beside it, and removes the compare gates and buffers that no longer drive anything; fill is placed again around the new cells"
+reason = "ECO 1 adds the flops of the second BIST background, each a new sink of the clock leaf of the flop beside it, and removes the compare gates and buffers that no longer drive anything"
 except = [
 """
 
@@ -51,8 +51,6 @@ def main():
     lines += [f'  "{name}",\n' for name in sorted(added)]
     lines.append("  # Gates and buffers removed, as they drive nothing after the edits\n")
     lines += [f'  "{name}",\n' for name in sorted(removed)]
-    lines.append("  # Fill, placed again around the new cells\n")
-    lines.append('  "FILLER_*",\n')
     lines.append("]\n")
     with open(args.out, "w") as handle:
         handle.write("".join(lines))
