@@ -289,7 +289,9 @@ if {$step eq "repair"} {
     dict set before_nets [$net getName] [net_pins $net]
   }
 
-  global_route -start_incremental
+  # No incremental global route here. Its update took the wires off the
+  # nets of every cell that changed threshold (24 nets in run E3), and the
+  # route step routes every net without a wire anyway.
   set ::clock_tree_built 1
   read_sdc flow/lre_flow.sdc
   set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
@@ -420,7 +422,6 @@ if {$step eq "repair"} {
     }
     incr rerouted
   }
-  global_route -end_incremental
 
   set handle [open $repair_report w]
   puts $handle [join $summary \n]
