@@ -67,33 +67,37 @@ database stay as they are:
   copies their cones into `build/lre/6_final.odb`, removes the gates left
   without a load, places the new cells with every base cell locked,
   stitches the 40 new flops into the chains beside a flop of their own
-  clock, and routes the changed nets again (`make eco1`).
+  clock, and routes the changed nets again. Two rounds of electrical and
+  timing repair on the extracted wires follow, each with the base held and
+  a route of the nets that it changed (`make eco1`).
 - `signoff/lre_eco1.toml` (level `lre_eco1`) includes the same limits, a
   `[frozen]` table against the base database written from the ECO's
   change report, goals on the cells added, removed and moved and the nets
   rerouted, the bridged-bit bench, and a fault for each own check.
 
 State of ECO 1 (runs E1 to E3, on run R8's final database;
-`runs/runs.rst`, sections 2.38 and 2.39, and `runs/excerpts/eco1_e1.txt`
-and `runs/excerpts/eco1_e3.txt`):
+`runs/runs.rst`, sections 2.38 to 2.40, and `runs/excerpts/eco1_e1.txt`,
+`eco1_e3.txt` and `eco1_e3_final.txt`):
 
 | check | result |
 |---|---|
 | bridged-bit runs, release 1.1 RTL and final netlist | fail as expected: 1 of 7 pass (the run without a bridge) |
-| bridged-bit runs, ECO RTL and placed ECO netlist | 7 of 7 pass, 5,131 cycles a run (E1, and E3 after the repairs before its route) |
-| sign-off function checks of the patched copy | design, bench, coverage (99.3% lines, 98.9% branches), mutants (29 of 30, 19 of 20) pass |
+| bridged-bit runs, ECO RTL, placed netlist and E3's final netlist | 7 of 7 pass, 5,131 cycles a run |
 | change list | 1,132 of 31,379 endpoints changed; 40 flops and 2,884 gates added, 973 gates kept with inputs moved, 2,736 gates removed |
-| placement and repairs before the route | 2,924 new cells and 37 buffers of the electrical repair legalized with every base cell locked, none moved; 2 base cells changed threshold; 6,757 nets lost their wires (E3) |
-| detailed route | the stop of E1 (`DRT-1231`) is traced to base wires that end on a gcell line inside their own pin, and those 181 nets are routed again; E2 and E3 routed to 0 violations |
-| timing after the route | E2: -1,399.6 ps at SS on the bank compare, from a fanout of 84 that the copied cones kept; fixed by the repairs before the route. E3: -81.0 ps at SS and -1.9 ps of hold at FF after the route, +1.2 ps and +0.1 ps after the repair (one hold buffer, one cloned gate, 10 ECO cells sized, 8 base cells swapped in threshold), on OpenROAD's extraction and the flow's merged SDC, not yet the sign-off's |
-| second route, finish, ECO sign-off, hand-off of the ECO | not done: the second route of the 33 repaired nets was started and stopped at the end of the working session |
+| placement and repairs before the route | 2,924 new cells and 37 buffers of the electrical repair legalized with every base cell locked, none moved (E3) |
+| routes of E3 | first route and, after the repair, second route to 0 violations; the second route also routed 337 new nets that the first one had left without a guide and without a wire, which the finish step's count found |
+| sign-off of E3's final layout (`signoff run signoff/lre_eco1.toml`) | SIGNOFF FAIL: 26 checks passed (function with the gate-level runs, equivalence, crossings, DRC, LVS, grid, IR drop, constraints) and 10 of 10 planted faults caught; failed on slew (115 pins over 320 ps at SS, worst 977.9 ps on one compare background net), setup (-6.0 ps at SS in func and bist, 3 endpoints), the goal on rerouted nets, and a fill entry of the frozen table that matched nothing (removed since; `--only frozen` then passed). Hold +7.4 / +5.5 / +0.4 ps in bist at SS / TT / FF, func power 202.8 mW (release 1.1: 202.4) |
+| frozen figures of E3 against the goals | 2,963 cells added (at most 3,300), 2,736 removed (at most 2,800), 0 moved (0), 10 resized (8 threshold swaps of the repair and 2 of the placement step), 11,561 nets rerouted (at most 8,000: missed) |
+| own checks of E3's final layout (`make eco1-checks`) | all pass: floorplan, chains (16 of 864 to 887 flops), SLVT 4.0%, shift simulation (0 of 15,554 bits wrong), bist and shift power and IR drop (190.2 mW, VSS 1.80%; 82.4 mW, VSS 0.61%), four-state run, frozen list, bridged-bit runs |
+| hand-off views of E3's final layout (`make handoff`) | written to `build/lre_eco1/handoff`; its check passes |
+| second repair round | committed and run to its repaired database: 51 buffers in 86 nets, +2.9 ps of setup at SS and +0.4 ps of hold at FF on the flow's extraction (the new nets without wires, so an estimate); its route, finish and sign-off have not run |
 
 Release 1.2 is therefore not signed off, and the hand-off views of release
 1.1 stay the current ones. A whole `make signoff` of base and ECO in one go
 has not been run. It cannot end within one working session of eight hours
 on this machine: the base took 4 h 55 min from its clock tree in run R8b,
-its sign-off about 1 h 25 min, and the ECO's route alone 1 h 35 min to
-2 h 21 min on 10 threads.
+its sign-off about 1 h 25 min, and the ECO's routes 55 min to 2 h 21 min
+each on 10 threads.
 
 Coupling between bits that are not neighbours is still not covered by two
 backgrounds.
