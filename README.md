@@ -179,6 +179,11 @@ Points that stay open:
   section 3). This was found by the review of ECO 1 and is not fixed.
 - Release 1.1 misses a bridge between neighbouring bit lines of a macro
   (the bridged-bit test above). ECO 1 answers it and is not signed off.
+- The incremental global route of ECO 1's placement step gave 337 new nets
+  no guide in run E3, for a reason not traced in the tool. The route steps'
+  own global route and their check for nets without a wire cover it.
+- ECO 1's goal of at most 8,000 rerouted nets was missed with 11,561 in run
+  E3 (`signoff/pending`).
 
 ## Tools
 
