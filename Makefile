@@ -130,6 +130,14 @@ bench:
 fourstate:
 	python3 scripts/fourstate_sim.py --build $(BUILD_DIR)/fourstate
 
+# Bridged bit lines in one macro of each kind, on the RTL and the final netlist
+.PHONY: bridge-rtl bridge-netlist
+bridge-rtl:
+	python3 scripts/bridge_test.py --design design.json --build $(BUILD_DIR)/bridge_rtl
+
+bridge-netlist:
+	python3 scripts/bridge_test.py --netlist $(BUILD_DIR)/6_final.v --build $(BUILD_DIR)/bridge_netlist
+
 scan-check: $(BUILD_DIR)/3_place.odb
 	python3 scripts/check_scan.py --chains $(BUILD_DIR)/scan_chains_place.txt --netlist $(BUILD_DIR)/3_place.v
 	python3 scripts/check_cells.py $(BUILD_DIR)/3_place.v
@@ -139,7 +147,7 @@ scan-check: $(BUILD_DIR)/3_place.odb
 # The test command of the README: every check that CI runs. The placement
 # checks run in a build folder of their own, placed without timing.
 CI_BUILD := build/ci
-ci: model-test corr-test bench fourstate eco1-function
+ci: model-test corr-test bench fourstate bridge-rtl
 	$(MAKE) ci-place early BUILD_DIR=$(CI_BUILD) GPL_TIMING_DRIVEN=0
 
 test: ci
@@ -162,12 +170,7 @@ HANDOFF_VIEWS := $(HANDOFF_MODELS) $(HANDOFF_SDCS) \
 
 .PHONY: handoff-check handoff-views
 
-# The hand-off of release 1.2 is built from the final database of ECO 1. The
-# ECO's final files are made by its own rules, so this make takes them as
-# they are and builds only the views.
-handoff: eco1
-	$(MAKE) --no-print-directory handoff-views BUILD_DIR=$(ECO1_DIR) \
-	  -o $(ECO1_DIR)/6_final.odb -o $(ECO1_DIR)/6_final.gds
+handoff: handoff-views
 
 # Views of the earlier hand-off that the list no longer holds are removed, as
 # the check allows no stray file in the folder.
@@ -249,24 +252,19 @@ mode-power:
 # The checks read the built files without depending on them, so that each can
 # run alone on a build that is already there.
 FINAL_LEFS := $(SC_LEFS) $(MACRO_LEFS)
-FINAL_CHECKS := check-power-sources check-floorplan check-scan check-cells scan-sim-final fourstate mode-power
+FINAL_CHECKS := check-power-sources check-floorplan check-scan check-cells scan-sim-final fourstate mode-power \
+                bridge-netlist
 
 .PHONY: final-checks $(FINAL_CHECKS)
 
-# The base is built to GDS first, then ECO 1 on its final database. The own
-# checks of each layout run beside that layout's sign-off, with their output
-# kept in a log that is printed when both have ended. The base is signed off
-# before the ECO, as two sign-offs side by side would not fit the memory.
-signoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds eco1
+# The own checks of the final layout run beside the sign-off, with their
+# output kept in a log that is printed when both have ended.
+signoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory -k final-checks > $(BUILD_DIR)/logs/final_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/lre.toml --record --out $(SIGNOFF_OUT)/lre || status=1; \
 	wait $$checks || { echo "signoff: an own check of lre failed"; status=1; }; \
 	cat $(BUILD_DIR)/logs/final_checks.log; \
-	$(MAKE) --no-print-directory -k eco1-checks > $(ECO1_DIR)/logs/final_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/lre_eco1.toml --record --out $(SIGNOFF_OUT)/lre_eco1 || status=1; \
-	wait $$checks || { echo "signoff: an own check of lre_eco1 failed"; status=1; }; \
-	cat $(ECO1_DIR)/logs/final_checks.log; \
 	exit $$status
 
 final-checks: $(FINAL_CHECKS)
@@ -301,6 +299,3 @@ clean-lre:
 
 # Clock tree, routing, finishing and stream-out
 include flow/backend.mk
-
-# ECO 1 on the base database
-include flow/eco1.mk

@@ -64,8 +64,8 @@
       "+test=singular",
       "+test=framing",
       "+test=regs",
-      "+test=bist_fault +macro_fault=[3]",
-      "+test=bist_fault +macro_fault=u_ram",
+      "+test=bist_fault +macro_fault=[3] +macro_bridge=[1] +bridge=or",
+      "+test=bist_fault +macro_fault=g_mem +macro_bridge=u_corr +bridge=and",
       "+test=bist_busy",
       "+test=reset_core",
       "+test=reset_reg",

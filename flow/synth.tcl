@@ -52,9 +52,9 @@ opt_clean
 foreach {module registers} {
   lre_corr      {head centre}
   lre_corr_lane {use_head use_tap use_centre}
-  lre_corr_bank {bist_req_q bist_we_q bist_addr_q bist_data_q}
-  lre_ram_ubuf  {test_req test_cmp test_we test_addr test_data}
-  lre_ram_sgr   {test_req test_cmp test_we test_addr test_data}
+  lre_corr_bank {bist_req_q bist_we_q bist_addr_q bist_data_q bist_odd_q}
+  lre_ram_ubuf  {test_req test_cmp test_we test_addr test_data test_data_odd}
+  lre_ram_sgr   {test_req test_cmp test_we test_addr test_data test_data_odd}
 } {
   foreach register $registers {
     select -set copies "$module\$*/w:$register" %ci1 "$module\$*/t:\$*dff*" %i

@@ -19,16 +19,19 @@ module lre_bist (
   output logic        ubuf_bist_we,
   output logic [7:0]  ubuf_bist_addr,
   output logic        ubuf_bist_data,
+  output logic        ubuf_bist_odd,
   output logic        ubuf_bist_cmp,
   output logic        bank_bist_req,
   output logic        bank_bist_we,
   output logic [7:0]  bank_bist_addr,
   output logic        bank_bist_data,
+  output logic        bank_bist_odd,
   output logic        bank_bist_cmp,
   output logic        sgr_bist_req,
   output logic        sgr_bist_we,
   output logic [7:0]  sgr_bist_addr,
   output logic        sgr_bist_data,
+  output logic        sgr_bist_odd,
   output logic        sgr_bist_cmp,
   input  logic [7:0]  ubuf_fail,
   input  logic [11:0] bank_fail,
@@ -94,8 +97,11 @@ module lre_bist (
 
   // Elements M0 to M5, one word of every group per address step. The 64 and
   // 128 word groups run in step with the 256 word group and skip the
-  // addresses above their size.
+  // addresses above their size. The second pass repeats them with the odd
+  // bits of every word inverted.
   logic [2:0] element;
+  logic       pass;
+  logic       last_element;
   logic       phase;
   logic [7:0] addr;
   logic       drain;
@@ -111,15 +117,16 @@ module lre_bist (
   logic       addr_hold;
   logic       run_end;
 
-  assign running     = busy && !drain;
-  assign draining    = busy && drain;
-  assign two_ops     = element != 3'd0 && element != 3'd5;
-  assign down        = element == 3'd3 || element == 3'd4;
-  assign op_we       = element == 3'd0 || (two_ops && phase);
-  assign op_data     = two_ops && (phase ^ (element == 3'd2 || element == 3'd4));
-  assign word_end    = !two_ops || phase;
-  assign element_end = word_end && (down ? addr == 8'd0 : addr == 8'd255);
-  assign run_end     = draining && drain_count == DRAIN_LAST;
+  assign running      = busy && !drain;
+  assign draining     = busy && drain;
+  assign two_ops      = element != 3'd0 && element != 3'd5;
+  assign down         = element == 3'd3 || element == 3'd4;
+  assign op_we        = element == 3'd0 || (two_ops && phase);
+  assign op_data      = two_ops && (phase ^ (element == 3'd2 || element == 3'd4));
+  assign word_end     = !two_ops || phase;
+  assign element_end  = word_end && (down ? addr == 8'd0 : addr == 8'd255);
+  assign last_element = element == 3'd5;
+  assign run_end      = draining && drain_count == DRAIN_LAST;
 
   // M3 starts where M2 ends and M5 where M4 ends
   assign addr_hold   = element == 3'd2 || element == 3'd4;
@@ -137,6 +144,7 @@ module lre_bist (
   always_ff @(posedge clk) begin
     if (start) begin
       element     <= 3'd0;
+      pass        <= 1'b0;
       phase       <= 1'b0;
       addr        <= 8'd0;
       drain       <= 1'b0;
@@ -147,8 +155,9 @@ module lre_bist (
         addr <= down ? addr - 8'd1 : addr + 8'd1;
       end
       if (element_end) begin
-        element <= element + 3'd1;
-        drain   <= element == 3'd5;
+        element <= last_element ? 3'd0 : element + 3'd1;
+        pass    <= pass | last_element;
+        drain   <= last_element && pass;
       end
     end else if (draining) begin
       drain_count <= drain_count + 3'd1;
@@ -164,6 +173,7 @@ module lre_bist (
   logic       bus_cmp_sgr;
   logic       bus_we;
   logic       bus_data;
+  logic       bus_data_odd;
   logic [7:0] bus_addr;
   logic       in_bank;
   logic       in_sgr;
@@ -190,25 +200,29 @@ module lre_bist (
   end
 
   always_ff @(posedge clk) begin
-    bus_we   <= op_we;
-    bus_data <= op_data;
-    bus_addr <= addr;
+    bus_we       <= op_we;
+    bus_data     <= op_data;
+    bus_data_odd <= op_data ^ pass;
+    bus_addr     <= addr;
   end
 
   assign ubuf_bist_req  = bus_req_ubuf;
   assign ubuf_bist_we   = bus_we;
   assign ubuf_bist_addr = bus_addr;
   assign ubuf_bist_data = bus_data;
+  assign ubuf_bist_odd  = bus_data_odd;
   assign ubuf_bist_cmp  = bus_cmp_ubuf;
   assign bank_bist_req  = bus_req_bank;
   assign bank_bist_we   = bus_we;
   assign bank_bist_addr = bus_addr;
   assign bank_bist_data = bus_data;
+  assign bank_bist_odd  = bus_data_odd;
   assign bank_bist_cmp  = bus_cmp_bank;
   assign sgr_bist_req   = bus_req_sgr;
   assign sgr_bist_we    = bus_we;
   assign sgr_bist_addr  = bus_addr;
   assign sgr_bist_data  = bus_data;
+  assign sgr_bist_odd   = bus_data_odd;
   assign sgr_bist_cmp   = bus_cmp_sgr;
 
   // --------------------------------------------------------------------------

@@ -51,6 +51,7 @@ module lre_corr
   input  logic [7:0]           bist_addr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                 bist_data,
+  input  logic                 bist_odd,
   input  logic                 bist_cmp,
   output logic [LANES/2-1:0]   bist_fail
 );
@@ -563,7 +564,8 @@ module lre_corr
       .bist_req  (bist_req),
       .bist_we   (bist_we),
       .bist_addr (bist_addr[5:0]),
-      .bist_data (bist_data)
+      .bist_data (bist_data),
+      .bist_odd  (bist_odd)
     );
   end
 
@@ -582,14 +584,16 @@ module lre_corr
   // Bus, wrapper register, macro read and adder register give three cycles
   logic [2:0]        cmp_pipe;
   logic [2:0]        bg_pipe;
+  logic [2:0]        bg_odd_pipe;
   logic [NBANKS-1:0] miss;
 
   always_ff @(posedge clk) begin
-    bg_pipe <= {bg_pipe[1:0], bist_data};
+    bg_pipe     <= {bg_pipe[1:0], bist_data};
+    bg_odd_pipe <= {bg_odd_pipe[1:0], bist_odd};
   end
 
   for (genvar b = 0; b < NBANKS; b++) begin : g_compare
-    assign miss[b] = bg_pipe[2] ? ~(&bank_wdata[b]) : (|bank_wdata[b]);
+    assign miss[b] = |(bank_wdata[b] ^ {32{bg_odd_pipe[2], bg_pipe[2]}});
   end
 
   always_ff @(posedge clk) begin

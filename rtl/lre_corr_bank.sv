@@ -17,13 +17,15 @@ module lre_corr_bank (
   input  logic        bist_req,
   input  logic        bist_we,
   input  logic [5:0]  bist_addr,
-  input  logic        bist_data
+  input  logic        bist_data,
+  input  logic        bist_odd
 );
 
   logic       bist_req_q;
   logic       bist_we_q;
   logic [5:0] bist_addr_q;
   logic       bist_data_q;
+  logic       bist_odd_q;
 
   logic        macro_ren;
   logic [5:0]  macro_raddr;
@@ -44,6 +46,7 @@ module lre_corr_bank (
     bist_we_q   <= bist_we;
     bist_addr_q <= bist_addr;
     bist_data_q <= bist_data;
+    bist_odd_q  <= bist_odd;
   end
 
   // Macro pin mux
@@ -51,7 +54,7 @@ module lre_corr_bank (
   assign macro_raddr = bist_en ? bist_addr_q : raddr;
   assign macro_wen   = bist_en ? (bist_req_q & bist_we_q) : wen;
   assign macro_waddr = bist_en ? bist_addr_q : waddr;
-  assign macro_wdata = bist_en ? {64{bist_data_q}} : wdata;
+  assign macro_wdata = bist_en ? {32{bist_odd_q, bist_data_q}} : wdata;
 
   fakeregfile_64x64 u_macro (
     .rclk      (clk),

@@ -18,6 +18,7 @@ module lre_ram_sgr (
   input  logic        bist_we,
   input  logic [7:0]  bist_addr,
   input  logic        bist_data,
+  input  logic        bist_odd,
   input  logic        bist_cmp,
   output logic        bist_fail
 );
@@ -28,6 +29,7 @@ module lre_ram_sgr (
   logic       test_we;
   logic [6:0] test_addr;
   logic       test_data;
+  logic       test_data_odd;
   logic       test_cmp;
 
   always_ff @(posedge clk) begin
@@ -41,9 +43,10 @@ module lre_ram_sgr (
   end
 
   always_ff @(posedge clk) begin
-    test_we   <= bist_we;
-    test_addr <= bist_addr[6:0];
-    test_data <= bist_data;
+    test_we       <= bist_we;
+    test_addr     <= bist_addr[6:0];
+    test_data     <= bist_data;
+    test_data_odd <= bist_odd;
   end
 
   // Macro pins
@@ -57,7 +60,7 @@ module lre_ram_sgr (
   assign macro_wen   = bist_en ? (test_req & test_we) : wen;
   assign macro_raddr = bist_en ? test_addr : raddr;
   assign macro_waddr = bist_en ? test_addr : waddr;
-  assign macro_wdata = bist_en ? {64{test_data}} : wdata;
+  assign macro_wdata = bist_en ? {32{test_data_odd, test_data}} : wdata;
 
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
@@ -74,6 +77,7 @@ module lre_ram_sgr (
   // Read compare, one cycle after the read
   logic compare;
   logic expected;
+  logic expected_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -84,14 +88,15 @@ module lre_ram_sgr (
   end
 
   always_ff @(posedge clk) begin
-    expected <= test_data;
+    expected     <= test_data;
+    expected_odd <= test_data_odd;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else begin
-      bist_fail <= compare & (rdata != {64{expected}});
+      bist_fail <= compare & (rdata != {32{expected_odd, expected}});
     end
   end
 

@@ -17,6 +17,7 @@ module lre_ram_ubuf (
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
   input  logic         bist_data,
+  input  logic         bist_odd,
   input  logic         bist_cmp,
   output logic         bist_fail
 );
@@ -26,6 +27,7 @@ module lre_ram_ubuf (
   logic       test_we;
   logic [7:0] test_addr;
   logic       test_data;
+  logic       test_data_odd;
   logic       test_cmp;
 
   always_ff @(posedge clk) begin
@@ -39,9 +41,10 @@ module lre_ram_ubuf (
   end
 
   always_ff @(posedge clk) begin
-    test_we   <= bist_we;
-    test_addr <= bist_addr;
-    test_data <= bist_data;
+    test_we       <= bist_we;
+    test_addr     <= bist_addr;
+    test_data     <= bist_data;
+    test_data_odd <= bist_odd;
   end
 
   // Macro pins
@@ -54,7 +57,7 @@ module lre_ram_ubuf (
   assign macro_ce   = bist_en ? test_req : ce;
   assign macro_we   = bist_en ? (test_req & test_we) : (ce & we);
   assign macro_addr = bist_en ? test_addr : addr;
-  assign macro_wd   = bist_en ? {128{test_data}} : {8'd0, wdata};
+  assign macro_wd   = bist_en ? {64{test_data_odd, test_data}} : {8'd0, wdata};
 
   fakeram_256x128 u_macro (
     .clk     (clk),
@@ -70,6 +73,7 @@ module lre_ram_ubuf (
   // Read compare, one cycle after the read
   logic compare;
   logic expected;
+  logic expected_odd;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -80,14 +84,15 @@ module lre_ram_ubuf (
   end
 
   always_ff @(posedge clk) begin
-    expected <= test_data;
+    expected     <= test_data;
+    expected_odd <= test_data_odd;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else begin
-      bist_fail <= compare & (macro_rd != {128{expected}});
+      bist_fail <= compare & (macro_rd != {64{expected_odd, expected}});
     end
   end
 

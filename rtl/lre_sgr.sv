@@ -45,6 +45,7 @@ module lre_sgr
   input  logic                 bist_we,
   input  logic [7:0]           bist_addr,
   input  logic                 bist_data,
+  input  logic                 bist_odd,
   input  logic                 bist_cmp,
   output logic [3:0]           bist_fail
 );
@@ -176,6 +177,7 @@ module lre_sgr
       .bist_we   (bist_we),
       .bist_addr (bist_addr),
       .bist_data (bist_data),
+      .bist_odd  (bist_odd),
       .bist_cmp  (bist_cmp),
       .bist_fail (bist_fail[i])
     );

@@ -182,6 +182,7 @@ module lre_top (
   logic         ubuf_bist_we;
   logic [7:0]   ubuf_bist_addr;
   logic         ubuf_bist_data;
+  logic         ubuf_bist_odd;
   logic         ubuf_bist_cmp;
   logic [7:0]   ubuf_fail;
 
@@ -212,6 +213,7 @@ module lre_top (
     .bist_we   (ubuf_bist_we),
     .bist_addr (ubuf_bist_addr),
     .bist_data (ubuf_bist_data),
+    .bist_odd  (ubuf_bist_odd),
     .bist_cmp  (ubuf_bist_cmp),
     .bist_fail (ubuf_fail)
   );
@@ -269,6 +271,7 @@ module lre_top (
   logic        bank_bist_we;
   logic [7:0]  bank_bist_addr;
   logic        bank_bist_data;
+  logic        bank_bist_odd;
   logic        bank_bist_cmp;
   logic [11:0] bank_fail;
 
@@ -300,6 +303,7 @@ module lre_top (
     .bist_we    (bank_bist_we),
     .bist_addr  (bank_bist_addr),
     .bist_data  (bank_bist_data),
+    .bist_odd   (bank_bist_odd),
     .bist_cmp   (bank_bist_cmp),
     .bist_fail  (bank_fail)
   );
@@ -385,6 +389,7 @@ module lre_top (
   logic        sgr_bist_we;
   logic [7:0]  sgr_bist_addr;
   logic        sgr_bist_data;
+  logic        sgr_bist_odd;
   logic        sgr_bist_cmp;
   logic [3:0]  sgr_fail;
 
@@ -424,6 +429,7 @@ module lre_top (
     .bist_we      (sgr_bist_we),
     .bist_addr    (sgr_bist_addr),
     .bist_data    (sgr_bist_data),
+    .bist_odd     (sgr_bist_odd),
     .bist_cmp     (sgr_bist_cmp),
     .bist_fail    (sgr_fail)
   );
@@ -514,16 +520,19 @@ module lre_top (
     .ubuf_bist_we     (ubuf_bist_we),
     .ubuf_bist_addr   (ubuf_bist_addr),
     .ubuf_bist_data   (ubuf_bist_data),
+    .ubuf_bist_odd    (ubuf_bist_odd),
     .ubuf_bist_cmp    (ubuf_bist_cmp),
     .bank_bist_req    (bank_bist_req),
     .bank_bist_we     (bank_bist_we),
     .bank_bist_addr   (bank_bist_addr),
     .bank_bist_data   (bank_bist_data),
+    .bank_bist_odd    (bank_bist_odd),
     .bank_bist_cmp    (bank_bist_cmp),
     .sgr_bist_req     (sgr_bist_req),
     .sgr_bist_we      (sgr_bist_we),
     .sgr_bist_addr    (sgr_bist_addr),
     .sgr_bist_data    (sgr_bist_data),
+    .sgr_bist_odd     (sgr_bist_odd),
     .sgr_bist_cmp     (sgr_bist_cmp),
     .ubuf_fail        (ubuf_fail),
     .bank_fail        (bank_fail),

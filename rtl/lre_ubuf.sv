@@ -33,6 +33,7 @@ module lre_ubuf (
   input  logic         bist_we,
   input  logic [7:0]   bist_addr,
   input  logic         bist_data,
+  input  logic         bist_odd,
   input  logic         bist_cmp,
   output logic [7:0]   bist_fail
 );
@@ -140,6 +141,7 @@ module lre_ubuf (
       .bist_we   (bist_we),
       .bist_addr (bist_addr),
       .bist_data (bist_data),
+      .bist_odd  (bist_odd),
       .bist_cmp  (bist_cmp),
       .bist_fail (bist_fail[m])
     );

@@ -109,6 +109,24 @@ from   = ["bist_en", "test_mode"]
 reason = "mode pins that change only while the block is idle or in reset"
 
 # ============================================================================
+# Bridged bit lines
+# ============================================================================
+
+# A bridge between bits 4 and 5 of word 9 in one macro of each kind, as a
+# wired AND and a wired OR, and a run without a fault. Each run must report
+# exactly the bridged macro.
+[[extra_bench]]
+top      = "lre_bist_bridge_tb"
+files    = ["tb/lre_bist_bridge_tb.sv"]
+plusargs = ["+macro_bridge=u_ubuf.g_mem[2] +bridge=and",
+            "+macro_bridge=u_ubuf.g_mem[2] +bridge=or",
+            "+macro_bridge=u_corr.g_bank[5] +bridge=and",
+            "+macro_bridge=u_corr.g_bank[5] +bridge=or",
+            "+macro_bridge=u_sgr.g_mem[1] +bridge=and",
+            "+macro_bridge=u_sgr.g_mem[1] +bridge=or",
+            "+test=clean"]
+
+# ============================================================================
 # Faults
 # ============================================================================
 
@@ -167,6 +185,15 @@ build   = "python3 tests/faults/damage_def.py cut-strap"
 command = "make -s check-power-sources"
 says    = "signoff: signoff/lre.power.toml differs from build/lre/lre.power.toml"
 needs   = ["build/lre/6_final.def"]
+
+# The bridged-bit runs on the final netlist, with the odd bits of one unit
+# buffer macro taking the even bits' BIST data
+[[fault]]
+name    = "bridge_unexpected"
+build   = "python3 tests/faults/damage_netlist.py revert-odd"
+command = "make bridge-netlist"
+says    = "expected 0x000004 (BENCH FAIL)"
+needs   = ["build/lre/6_final.v"]
 
 # The hand-off views are built for a release only
 [[fault]]

@@ -26,6 +26,20 @@ module lre_tb;
   localparam int  CORE_LIMIT    = 12;
   localparam int  SYNC_SLACK    = 3;
 
+  // BIST run length: two March C- passes of ten operations on each of 256
+  // words, plus 11 cycles of start synchronizer and drain, from the start
+  // pulse to bist_done (interface specification, section 5.2)
+  localparam int  BIST_PASS     = 10 * 256;
+  localparam int  BIST_RUN      = 2 * BIST_PASS + 11;
+  localparam int  BIST_LIMIT    = 40000;
+
+  // Points of a run, in clk cycles after the start pulse. The pass 1 probe
+  // is answered before pass 1 ends, and the pass 2 probes come after M1 of
+  // pass 2 has read word 9, where the bridges are.
+  localparam int  PASS1_PROBE   = BIST_PASS - 500;
+  localparam int  PASS2_PROBE   = BIST_PASS + 400;
+  localparam int  PASS2_RESET   = BIST_PASS + 700;
+
   localparam logic [7:0] ADDR_ID          = 8'h00;
   localparam logic [7:0] ADDR_SCRATCH     = 8'h01;
   localparam logic [7:0] ADDR_PORT_STATUS = 8'h02;
@@ -712,6 +726,20 @@ module lre_tb;
     check(bist_done == 1'b1, $sformatf("no bist_done after %0d cycles", limit));
   endtask
 
+  // A probe that starts late no longer falls in the pass it is meant for
+  task automatic wait_bist_point(input int offset);
+    check(cycle <= bist_start_cycle + offset,
+          $sformatf("BIST probe at cycle %0d of the run, planned for %0d", cycle - bist_start_cycle, offset));
+    while (cycle < bist_start_cycle + offset) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic check_bist_length(input longint cycles);
+    check(cycles <= BIST_LIMIT, $sformatf("BIST run of %0d cycles, limit %0d", cycles, BIST_LIMIT));
+    check(cycles == BIST_RUN, $sformatf("BIST run of %0d cycles, expected %0d for two passes", cycles, BIST_RUN));
+  endtask
+
   task automatic set_bist_en(input bit value);
     @(negedge clk);
     bist_en = value;
@@ -928,12 +956,14 @@ module lre_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // bist_busy and bist_fault: refusals, then two runs, by pin and by register
+  // bist_busy and bist_fault: refusals, then runs by pin and by register
   // --------------------------------------------------------------------------
 
   // The macro models stick data bit 3 in every macro whose instance path
-  // contains the +macro_fault string. The expected fail bits are found the
-  // same way from the instance names of the interface specification, table 5.1.
+  // contains the +macro_fault string, and bridge bits 4 and 5 of word 9 in
+  // every macro whose path contains the +macro_bridge string. The expected
+  // fail bits are found the same way from the instance names of the
+  // interface specification, table 5.1.
   function automatic logic [31:0] faulty_macros(input string fault_name);
     string       path;
     logic [31:0] bits;
@@ -969,9 +999,11 @@ module lre_tb;
     reg_expect(ADDR_BIST_STATUS, BIST_REFUSED, 32'h1F);
   endtask
 
-  // Run 1 by the pin, run 2 by register with a pin start refused while busy.
-  // Enters in BIST mode with a refused start behind it.
-  task automatic bist_two_runs(input logic [31:0] want_result);
+  // Run 1 by the pin with a register start refused in pass 2, run 2 by
+  // register with a pin start refused in pass 1. Stuck bits show in pass 1
+  // (pass_one), bridges only in pass 2. Enters in BIST mode with a refused
+  // start behind it.
+  task automatic bist_two_runs(input logic [31:0] pass_one, input logic [31:0] want_result);
     logic [31:0] want_status;
     logic [31:0] first_cycles;
     logic [31:0] rdata;
@@ -987,10 +1019,18 @@ module lre_tb;
     // Run 1
     reg_expect(ADDR_BIST_STATUS, BIST_REFUSED | BIST_MODE, 32'h1F);
     bist_pin_start();
-    wait_bist_done(cycles, 40000);
+    reg_expect(ADDR_BIST_STATUS, BIST_BUSY | BIST_MODE, 32'h1F);
+    wait_bist_point(PASS1_PROBE);
+    reg_expect(ADDR_BIST_RESULT, pass_one, 32'hFFFF_FFFF);
+    wait_bist_point(PASS2_PROBE);
+    reg_write(ADDR_BIST_CTRL, 32'd1);
+    reg_expect(ADDR_BIST_STATUS, BIST_BUSY | BIST_REFUSED | BIST_MODE, 32'h1F);
+    reg_expect(ADDR_BIST_RESULT, want_result, 32'hFFFF_FFFF);
+    wait_bist_done(cycles, BIST_LIMIT);
     $display("FIGURE bist_cycles %0d", cycles);
+    check_bist_length(cycles);
     check(bist_fail == faulty, $sformatf("bist_fail %b after run 1", bist_fail));
-    reg_expect(ADDR_BIST_STATUS, want_status, 32'h1F);
+    reg_expect(ADDR_BIST_STATUS, want_status | BIST_REFUSED, 32'h1F);
     reg_expect(ADDR_BIST_RESULT, want_result, 32'hFFFF_FFFF);
     reg_read(ADDR_BIST_CYCLES, first_cycles);
     check(first_cycles[15:0] != 16'd0 && longint'(first_cycles) <= cycles && longint'(first_cycles) + 10 >= cycles,
@@ -1004,12 +1044,12 @@ module lre_tb;
       waited++;
     end
     check(!bist_done, "bist_done held after a register start");
-    reg_read(ADDR_BIST_STATUS, rdata);
-    check((rdata & 32'h1D) == (BIST_BUSY | BIST_MODE), $sformatf("BIST_STATUS %h during a run", rdata));
+    reg_expect(ADDR_BIST_STATUS, BIST_BUSY | BIST_MODE, 32'h1F);
     reg_read(ADDR_BIST_RESULT, rdata);
     check((rdata & ~want_result) == 32'd0, $sformatf("BIST_RESULT %h during a run", rdata));
     bist_pin_start();
-    wait_bist_done(cycles, 40000);
+    reg_expect(ADDR_BIST_STATUS, BIST_BUSY | BIST_REFUSED | BIST_MODE, 32'h1F);
+    wait_bist_done(cycles, BIST_LIMIT);
     check(bist_fail == faulty, $sformatf("bist_fail %b after run 2", bist_fail));
     reg_expect(ADDR_BIST_STATUS, want_status | BIST_REFUSED, 32'h1F);
     reg_expect(ADDR_BIST_RESULT, want_result, 32'hFFFF_FFFF);
@@ -1048,7 +1088,7 @@ module lre_tb;
     // Two clean runs; a unit waits on the stream throughout
     set_bist_en(1'b1);
     push_unit(1);
-    bist_two_runs(32'd0);
+    bist_two_runs(32'd0, 32'd0);
 
     // Back to traffic; unit numbers restart after the run
     set_bist_en(1'b0);
@@ -1063,24 +1103,64 @@ module lre_tb;
 
   task automatic run_bist_fault();
     string       fault_name;
+    string       bridge_name;
+    string       bridge_kind;
+    logic [31:0] stuck_result;
+    logic [31:0] bridge_result;
     logic [31:0] want_result;
+    longint      cycles;
 
     if (!$value$plusargs("macro_fault=%s", fault_name)) begin
       fault_name = "";
     end
-    want_result = faulty_macros(fault_name);
-    check(want_result != 32'd0, $sformatf("+macro_fault=%s names no macro", fault_name));
-    $display("fault in %s: BIST_RESULT %h expected", fault_name, want_result);
+    if (!$value$plusargs("macro_bridge=%s", bridge_name)) begin
+      bridge_name = "";
+    end
+    if (!$value$plusargs("bridge=%s", bridge_kind)) begin
+      bridge_kind = "and";
+    end
+    stuck_result  = faulty_macros(fault_name);
+    bridge_result = faulty_macros(bridge_name);
+    want_result   = stuck_result | bridge_result;
+    check(want_result != 32'd0, "neither +macro_fault nor +macro_bridge names a macro");
+    check(fault_name.len() == 0 || stuck_result != 32'd0, $sformatf("+macro_fault=%s names no macro", fault_name));
+    check(bridge_name.len() == 0 || bridge_result != 32'd0,
+          $sformatf("+macro_bridge=%s names no macro", bridge_name));
+    $display("stuck bit in '%s', %s bridge in '%s': BIST_RESULT %h after pass 1, %h at the end",
+             fault_name, bridge_kind, bridge_name, stuck_result, want_result);
 
     load_case("chroma_mix");
     power_on_reset();
     bist_refused_outside();
     set_bist_en(1'b1);
     push_unit(0);
-    bist_two_runs(want_result);
+    bist_two_runs(stuck_result, want_result);
+
+    // Run 3, cut by a core reset in pass 2
+    bist_pin_start();
+    wait_bist_point(PASS2_PROBE);
+    reg_expect(ADDR_BIST_RESULT, want_result, 32'hFFFF_FFFF);
+    wait_bist_point(PASS2_RESET);
+    $display("core reset %0d cycles into run 3", cycle - bist_start_cycle);
+    core_reset(0, 0);
+    repeat (10) @(negedge clk);
+    #(SETTLE_NS);
+    check(!bist_done && !bist_fail, "bist_done or bist_fail high after a core reset in pass 2");
+    reg_expect(ADDR_BIST_RESULT, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(ADDR_BIST_STATUS, BIST_MODE, 32'h1F);
+    wait_bist_point(BIST_RUN + 200);
+    check(!bist_done && !bist_fail, "bist_done or bist_fail high after the end of the run cut by a core reset");
+    reg_expect(ADDR_BIST_STATUS, BIST_MODE, 32'h1F);
+
+    // Run 4 after the reset
+    bist_pin_start();
+    wait_bist_done(cycles, BIST_LIMIT);
+    check_bist_length(cycles);
+    check(bist_fail, "bist_fail low after run 4");
+    reg_expect(ADDR_BIST_STATUS, BIST_DONE | BIST_FAIL | BIST_MODE, 32'h1F);
+    reg_expect(ADDR_BIST_RESULT, want_result, 32'hFFFF_FFFF);
 
     // A core reset clears the BIST results
-    flush_traffic();
     core_reset(0, 0);
     repeat (10) @(negedge clk);
     #(SETTLE_NS);

@@ -92,7 +92,7 @@ def cut_link():
 
 def revert_odd():
     # The odd bits of one unit buffer macro take the even bits' BIST data
-    # again, as before ECO 1, so that a bridge of bits 4 and 5 goes unseen.
+    # again, as in release 1.1, so that a bridge of bits 4 and 5 goes unseen.
     text = open(NETLIST).read()
     nets = {}
     for register in ("test_data_odd", "test_data"):
