@@ -202,9 +202,9 @@ final database, which covers SS and FF only.
 ========
 
 Both resets are asserted asynchronously and released through two-flop
-synchronizers, and both clocks must run during a reset. Table 5.1 gives the
-minimum length of each and the section of the interface specification that
-describes a reset of one domain alone.
+synchronizers. Both clocks must run during a reset and for 40 ns after its
+release. Table 5.1 gives the minimum length of each and the section of the
+interface specification that describes a reset of one domain alone.
 
 .. table:: Table 5.1 Resets
 
@@ -360,7 +360,7 @@ registers answer within 12 ``reg_clk`` cycles while ``clk`` runs.
    at the end of the run as after a core reset.
 
 ``bist_done`` and ``bist_fail`` give the same result on pins and hold until
-the next start or core reset. In the gate-level BIST runs of the
+the next start that is taken, or a core reset. In the gate-level BIST runs of the
 release 1.0 sign-off (12 runs on the final netlist, some with a macro fault planted) a
 run took 2,571 ``clk`` cycles, 2.42 us
 at 941 ps, against the specification's 40,000. The interface specification,

@@ -89,8 +89,11 @@ answered within 12 ``reg_clk`` cycles while ``clk`` runs.
 3.2 Register map
 ----------------
 
-Addresses are word addresses. Reads of unmapped addresses return zero, and
-writes to them or to read-only fields have no effect.
+Addresses are word addresses. The register domain answers an access to an
+unmapped address within 4 ``reg_clk`` cycles, so it never meets a core reset.
+Reads of unmapped addresses, and of bits outside the listed fields of a mapped
+register, return zero. Writes to either, or to read-only fields, have no
+effect.
 
 ======= ================ ====== ======= =====================================================
 address name             domain access  fields
@@ -98,13 +101,17 @@ address name             domain access  fields
 0x00    ``ID``           reg    RO      ``0x4C52_4501``
 0x01    ``SCRATCH``      reg    RW      [31:0] free for software
 0x02    ``PORT_STATUS``  reg    RW1C    [0] ``core_reset_hit``: an access met a core reset
-0x10    ``BIST_CTRL``    core   WO      [0] write 1 to start a BIST run
+0x10    ``BIST_CTRL``    core   WO      [0] write 1 to start a BIST run, reads as zero
 0x11    ``BIST_STATUS``  core   RO      [0] done, [1] fail, [2] busy, [3] refused, [4] BIST mode
 0x12    ``BIST_RESULT``  core   RO      [23:0] one fail bit per macro (table 5.1)
 0x13    ``BIST_CYCLES``  core   RO      [15:0] ``clk`` cycles of the last run, start to done
-0x20    ``ERR_COUNT``    core   RW      [7:0] framing errors, saturating; any write clears
-0x21    ``UNIT_COUNT``   core   RO      [15:0] records sent since the core reset, wrapping
-0x22    ``DP_STATUS``    core   RO      [0] datapath idle, [2:1] copy free, [3] loader in a unit
+0x20    ``ERR_COUNT``    core   RW      [7:0] framing errors, each counted one ``clk`` cycle
+                                        after its beat transfers, saturating; any write clears
+0x21    ``UNIT_COUNT``   core   RO      [15:0] records sent since the core reset, wrapping,
+                                        each counted one ``clk`` cycle after its last beat
+                                        transfers
+0x22    ``DP_STATUS``    core   RO      [0] datapath idle: no unit loading, in an engine or
+                                        in the packer, [2:1] copy free, [3] loader in a unit
 ======= ================ ====== ======= =====================================================
 
 3.3 Requests that meet
@@ -113,7 +120,7 @@ address name             domain access  fields
 * A framing error in the cycle of an ``ERR_COUNT`` write: the write wins and
   the count reads zero afterwards.
 * A BIST start by register write and by ``bist_start`` in the same cycle:
-  one run starts.
+  one run starts, and ``refused`` stays clear.
 * A BIST start while a run is busy, while ``bist_en`` is low, or while the
   datapath is not idle: the start is refused and ``refused`` is set. It
   clears at the next start that is taken.
@@ -131,7 +138,7 @@ address name             domain access  fields
 through two-flop synchronizers. Each must stay low for at least 40 ns, which
 covers two periods of its own clock and three periods of ``reg_clk``, so that
 the synchronizer of the other domain sees it. Both clocks must run during a
-reset.
+reset and for 40 ns after its release.
 
 4.2 Core reset alone
 --------------------
@@ -143,13 +150,17 @@ the packer, the sequencer, the BIST controller and the core registers
 transfers while the core is in reset. A record in flight is lost; the next
 record is complete and the framing restarts at the next ``smp_first``.
 
-The register domain keeps running. A core-domain access that is pending
-when the core reset reaches the register domain, or that starts while it is
-asserted, completes with ``reg_rdata`` zero, has no effect, and sets
-``core_reset_hit``. A read whose data the core had already returned before the
-reset delivers that data, since the core's held read data has no reset and
-changes only when the core serves a new request. After the core reset ends,
-the core serves only a request raised after it saw the request line low.
+The register domain keeps running. It sees the core reset from the second
+``reg_clk`` edge after ``rst_n`` falls to the second ``reg_clk`` edge after
+the core's reset synchronizer releases it. A core-domain access that is
+pending when the register domain sees the core reset, or that starts while it
+sees it, completes with ``reg_rdata`` zero, has no effect, and sets
+``core_reset_hit``. An access starts when the register domain takes its
+request, at the earliest in the third ``reg_clk`` cycle after its own reset
+ends. A read whose data the core had already returned before the reset
+delivers that data, since the core's held read data has no reset and changes
+only when the core serves a new request. After the core reset ends, the core
+serves only a request raised after it saw the request line low.
 
 4.3 Register reset alone
 ------------------------
@@ -175,12 +186,17 @@ carry wrong results.
 A run starts on a rising edge of ``bist_start`` (held high for at least four
 ``clk`` cycles) or on a write of 1 to ``BIST_CTRL[0]``, if ``bist_en`` is
 high, no run is busy and the datapath is idle; otherwise the start is
-refused. A run tests all 24 macros with March C- (table 5.2), the three
-macro groups in parallel, in two passes with the backgrounds of table 5.3.
-At the end of the run ``bist_done`` rises, ``bist_fail`` shows whether any
-macro failed, and the loader, sequencer, engines and packer are cleared as
-after a core reset; ``ERR_COUNT`` and ``UNIT_COUNT`` keep their values.
-``bist_done`` and ``bist_fail`` hold until the next start or core reset.
+refused. A pin start needs a rise of ``bist_start`` at least four ``clk``
+cycles after ``rst_n`` rises. A rise earlier than that may start no run, and
+a pin that is high through the reset starts no run until it falls and rises
+again.
+
+A run tests all 24 macros with March C- (table 5.2), the three macro groups
+in parallel, in two passes with the backgrounds of table 5.3. At the end of
+the run ``bist_done`` rises, ``bist_fail`` shows whether any macro failed,
+and the loader, sequencer, engines and packer are cleared as after a core
+reset; ``ERR_COUNT`` and ``UNIT_COUNT`` keep their values. ``bist_done`` and
+``bist_fail`` hold until the next start that is taken, or a core reset.
 
 5.2 Macro order
 ---------------

@@ -448,7 +448,7 @@ beats. The unit then takes exactly its number of beats (table 2.1).
   others of the same run do not.
 
 A beat counts at most one error. The error count saturates at 255 and is cleared by a register write
-(interface specification, section 4).
+(interface specification, section 3.2).
 
 9 Cycle budget
 ==============
