@@ -61,12 +61,12 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
-      "+test=singular",
-      "+test=framing",
+      "+test=singular,sgr_rows",
+      "+test=framing,copy_reuse",
       "+test=regs",
       "+test=bist_fault +macro_fault=[3] +macro_bridge=[1] +bridge=or",
       "+test=bist_fault +macro_fault=g_mem +macro_bridge=u_corr +bridge=and",
-      "+test=bist_busy",
+      "+test=bist_busy,bist_edges",
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",

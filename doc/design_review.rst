@@ -159,7 +159,7 @@ plan. Table 3.1 lists the failing case and the review's findings.
      - serious
      - Release 1.1 writes one value to every bit of a word, so a bridge between bits 4 and 5 of word 9 always holds equal data. The bridged-bit bench on release 1.1 reads ``BIST_RESULT 0x000000`` with ``bist_fail`` low for a bridged bank (``u_corr.g_bank[5]``), and the same for a unit buffer and a self-guided macro, as AND and as OR.
      - ECO 1: a second March C- pass in which bit ``i`` is the value XOR ``i mod 2``.
-     - ``scripts/bridge_test.py`` on RTL and on the final netlist (``make eco1-bridge-rtl``, ``make eco1-bridge-netlist``), and the ``[[extra_bench]]`` runs of the ECO's sign-off configuration.
+     - ``scripts/bridge_test.py`` on RTL and on the final netlist (``make bridge-rtl``, ``make bridge-netlist``), and the ``[[extra_bench]]`` runs of the sign-off configuration.
    * - DR-18
      - serious
      - The change finder of the ECO compared cones on 512 random words. A wide compare against a new expected bit (``rd != {64{odd, even}}``) is 1 on every random word in both netlists, and the step from element 5 to 0 shows only at address 255 of element 5. The compare flops, ``element`` and ``drain`` were left unchanged, so the layout would have run one pass.
@@ -191,3 +191,44 @@ hold of their typical view without the 10% derate, which the SDC applies to
 cell delays only. At 55 ps, release 1.1's worst hold slack at the fast corner
 in bist mode would be -4.7 ps instead of +0.3 ps. This concerns release 1.1
 as built and is listed among its open points.
+
+4 Review of the radius-2 self-guided filter
+===========================================
+
+The self-guided pipe computed the radius-2 terms ``A`` and ``B`` at every row
+and weighted them like radius 1. AV1's box filter process uses them on the
+odd rows only, with weights 6 and 5 and a rounding that depends on the row's
+parity (specification, section 6.4). The changed sections 6.3 and 6.4, the
+reference model and the pipeline of stages 12 to 19 were reviewed by two
+reviewers who had no part in the change and who received the requirements
+and the plan. One recomputed the arithmetic and the register ranges, the
+other worked the pipeline cycle by cycle and timed the changed stage. Table
+4.1 lists the failing case and the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-23
+     - serious
+     - Every parameter set with radius 2 fits its coefficients to a filter that a decoder does not apply. On the bench's self-guided rows case the records of the old pipe differ from AV1's in most sets with radius 2, mostly by a few coefficient steps and a small share of the error. Sets 10 to 13 (radius 1 alone) are exact.
+     - Radius 2 reads the odd box rows only. Stage 14 forms a row term per column (rows ``y - 1`` plus ``y + 1`` of an even row, twice row ``y`` of an odd one) and weights it 5 at the sides and 6 at the centre, so one 9-bit rounding serves both parities.
+     - The model's self-test against its sample-by-sample form, the regenerated cases, and the bench run ``sgr_rows``.
+   * - DR-24
+     - minor
+     - Section 9 gave a pass ``(N + 2) ** 2`` positions plus a fill of ``N + 6``. The position generator also runs two drain slots, so a pass takes 1,196 cycles for chroma and 4,428 for luma, and the pipe 109,120 cycles for the three units, not 109,024. The workload run measures 109,123.
+     - Table 9.1 and its text give the drain slots and the corrected figures.
+     - The workload run's ``FIGURE sb_cycles``.
+
+The reviews found no other fault. The register ranges on the changed path
+hold with 2,048 to spare on the 19-bit row term of ``B`` and 40,928 on the
+23-bit product, and ``f0`` stays within -16,305 .. 16,320. The row parity was
+traced at the first and last rows and columns of luma and chroma units and
+under stalls, and the changed stage, mapped alone at the slow corner, has
+281 ps of slack against 272 ps before the change.
+

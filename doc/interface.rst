@@ -180,8 +180,9 @@ affected.
 ``bist_en`` selects BIST mode. It is a static pin: it may change only while
 the block is idle or in reset, and it drives the macro muxes directly. While
 it is high the loader takes no beat (``smp_ready`` low) and the sequencer
-starts no job. A unit still inside an engine when ``bist_en`` rises may
-carry wrong results.
+starts no job. Both stay held for up to three ``clk`` cycles after the pin
+falls, while its synchronized copy follows. A unit still inside an engine
+when ``bist_en`` rises may carry wrong results.
 
 A run starts on a rising edge of ``bist_start`` (held high for at least four
 ``clk`` cycles) or on a write of 1 to ``BIST_CTRL[0]``, if ``bist_en`` is

@@ -323,7 +323,8 @@ set r0   r1   s0    s1      set r0   r1   s0    s1
 
 For each enabled radius ``r`` with strength ``s``, and every ``(y, x)`` with
 ``y, x`` in ``-1 .. N`` (one sample outside the interior, so a pass covers
-``(N + 2) ** 2`` positions)::
+``(N + 2) ** 2`` positions; radius 2 uses only the odd rows ``y = -1, 1, 3,
+.. N - 1``, as in AV1's box filter process)::
 
     cnt = (2r + 1) ** 2                              (25 or 9)
     sum = sum of X(y+dy, x+dx)      for dy, dx in -r .. r
@@ -342,17 +343,32 @@ rounded half up.
 6.4 Filter and projection
 -------------------------
 
-For every interior sample ``(y, x)``, with weight 4 on the centre and its
-four edge neighbours and 3 on the four corners of the 3x3 neighbourhood::
+The radius-1 filter gives ``f1``. For every interior sample ``(y, x)`` it
+weights the 3x3 neighbourhood by 4 on the centre and its four edge neighbours
+and by 3 on the four corners::
 
     aw  = sum of w * A(y+dy, x+dx)    for dy, dx in -1 .. 1
     bw  = sum of w * B(y+dy, x+dx)
     flt = (aw * X(y, x) + bw + 256) >> 9
+
+The radius-2 filter gives ``f0``, from the odd rows alone, with weight 6
+straight above, below or at the centre and 5 on the diagonals or beside it.
+An even row ``y`` takes rows ``y - 1`` and ``y + 1``, and an odd row its
+own::
+
+    even y:  aw  = sum of w * A(y+dy, x+dx)    for dy in -1, 1 and dx in -1 .. 1
+             flt = (aw * X(y, x) + bw + 256) >> 9
+    odd y:   aw  = sum of w * A(y, x+dx)       for dx in -1 .. 1
+             flt = (aw * X(y, x) + bw + 128) >> 8
+
+with ``bw`` formed from ``B`` in the same way as ``aw`` from ``A``. The
+weights sum to 32 for radius 1 and for an even row, and to 16 for an odd
+row. Both filters then give::
+
     f   = flt - (X(y, x) << 4)             (0 for a disabled radius)
     d   = (S(y, x) - X(y, x)) << 4
 
-The radius-2 filter gives ``f0`` and the radius-1 filter ``f1``. Both ``f`` and ``d``
-stay inside 16-bit two's complement. Over the
+Both ``f`` and ``d`` stay inside 16-bit two's complement. Over the
 ``N * N`` interior samples the pass accumulates six 48-bit signed sums::
 
     H00 = sum f0*f0    H01 = sum f0*f1    H11 = sum f1*f1
@@ -462,12 +478,12 @@ step                                luma 64x64        each chroma 32x32
 load, four pairs a beat             1,225 beats       361 beats
 correlation, 54 or 25 a position    55,296            6,400
 Wiener solve (six steps)            about 9,000       about 2,500
-self-guided, 16 passes              70,816            19,104
+self-guided, 16 passes              70,848            19,136
 =================================== ================= ==================
 
 A self-guided pass covers ``(N + 2) ** 2`` positions at one a cycle plus a
-fill sweep of ``N + 6`` cycles, so the pipe needs 109,024 cycles for the
-three units. The load is hidden by the second buffer copy, and the array
+fill sweep of ``N + 6`` cycles and two drain slots, so the pipe needs
+109,120 cycles for the three units. The load is hidden by the second buffer copy, and the array
 with the solver (about 81,000 cycles for the three units) runs beside the
 pipe. The specification's limit is 120,000 cycles for the three units; the
 design aims at 115,000 or less to keep margin for divider waits and output
@@ -662,26 +678,25 @@ bit per macro (interface specification, section 5). The bank compare uses the
 lanes' adder registers with the product forced to zero, so the compare adds
 no load to the bank read-data nets that close the accumulate loop.
 
-ECO 1 over release 1.1 adds a second pass with an alternating data
-background. In release 1.1 every write puts one value on all bits of a word,
-so a bridge between two neighbouring bit lines of a macro always sees equal
-data and the run passes the macro. The second pass repeats elements M0 to M5
-with bit ``i`` of every word written and expected as the element's value XOR
-``i mod 2``. Both 0101 and 1010 words are then written and read in both
-address orders, so a wired-AND or wired-OR bridge between any two
-neighbouring bits is read back wrong. Coupling between bits that are not
-neighbours is still not covered by two backgrounds.
+A second pass with an alternating data background follows the first. With
+one value on all bits of a word, a bridge between two neighbouring bit lines
+of a macro always sees equal data and the run passes the macro. The second
+pass repeats elements M0 to M5 with bit ``i`` of every word written and
+expected as the element's value XOR ``i mod 2``. Both 0101 and 1010 words are
+then written and read in both address orders, so a wired-AND or wired-OR
+bridge between any two neighbouring bits is read back wrong. Coupling between
+bits that are not neighbours is not covered by two backgrounds.
 
-The change is confined to the BIST path, as table 12.1 lists. The
-controller gets a pass flop and a second bus data bit (``bus_data_odd``,
-the element's value XOR the pass). Each wrapper registers that bit next to
-its existing data bit and drives it to the odd bits of the macro's write
-data, and each compare gets a second expected bit for the odd bits. The
-bank compare still reads the adder registers one cycle after the bank read,
-so the bank read path and the accumulate loop are unchanged.
+Table 12.1 lists the registers of the second pass. The controller has a pass
+flop and a second bus data bit (``bus_data_odd``, the element's value XOR the
+pass). Each wrapper registers that bit next to its data bit and drives it to
+the odd bits of the macro's write data, and each compare has a second
+expected bit for the odd bits. The bank compare reads the adder registers one
+cycle after the bank read, so the bank read path and the accumulate loop do
+not see the second pass.
 
 ============================ ===================================== =========
-unit                         added registers                       per unit
+unit                         registers                             per unit
 ============================ ===================================== =========
 BIST controller              ``pass``, ``bus_data_odd``            2
 unit buffer wrapper (x8)     ``test_data_odd``, ``expected_odd``   2
@@ -690,25 +705,16 @@ bank wrapper (x12)           ``bist_odd_q``                        1
 bank compare (``lre_corr``)  ``bg_odd_pipe[2:1]``                  2
 ============================ ===================================== =========
 
-That is 40 flops, all scan flops on the existing chains, against 13,830 in
-release 1.1. The first stage of ``bg_odd_pipe`` has the same input as the
-wrappers' ``bist_odd_q`` and merges with one of them, as ``bg_pipe[0]`` does
-in release 1.1. The wrappers' new flops are kept apart by the synthesis
-script, like their existing BIST bus flops, so the patch also adds them to
-its keep list. The functional datapath, the streams and the register map are
-unchanged, so every functional result and ``sb_cycles`` equal release 1.1's.
-A run takes 5,131 ``clk`` cycles from a pin start instead of 2,571 (interface specification,
-section 5.2), inside the specification's 40,000.
+That is 40 flops, all on the scan chains. The first stage of
+``bg_odd_pipe`` has the same input as the wrappers' ``bist_odd_q`` and
+merges with one of them, as ``bg_pipe[0]`` does. The wrappers' BIST bus
+flops are kept apart by the synthesis script. A run takes 5,131 ``clk``
+cycles from a pin start (interface specification, section 5.2), inside the
+specification's 40,000.
 
-ECO 1 is built as an engineering change on the routed database of release
-1.1. The release 1.1 RTL, flow scripts and database stay as they are, and
-the ECO adds the new flops and their input logic, removes the gates that no
-longer drive anything, and routes the changed nets again. The added logic is
-buffered and sized within the ECO, while every cell of the base keeps its
-place and width and may change only its threshold flavour. Each added flop is
-placed and clocked beside a flop of the same clock leaf and stitched into
-that flop's chain, so the 16 chains stay within 10% of each other. Release
-1.2 is release 1.1 with ECO 1.
+Release 1.2 delivered the second pass as an engineering change (ECO 1) on
+the routed database of release 1.1. From release 1.3 on it is part of the
+RTL, and the main flow builds the layout.
 
 13 Floorplan
 ============

@@ -35,8 +35,9 @@ and ``smp_plane``, so that the loader is seen to ignore beats without
 2 Runs
 ======
 
-Table 2.1 lists the twelve runs. Together they simulate 1,004,011 ``clk``
-cycles in 7.7 s (out folder ``build/signoff_runs/bench_mut2``).
+Table 2.1 lists the twelve runs. The sign-off allows twelve, so three runs
+carry a second test after a comma (``+test=framing,copy_reuse``), which
+starts from a power-on reset with the bench state cleared.
 
 .. list-table:: Table 2.1 Runs of the testbench
    :header-rows: 1
@@ -58,17 +59,27 @@ cycles in 7.7 s (out folder ``build/signoff_runs/bench_mut2``).
        ``res_ready`` at 55% with stalls up to 2,500 cycles
      - records, data held while waiting, ``UNIT_COUNT``
      - interface 2; DR-10
-   * - ``singular``
+   * - ``singular``, ``sgr_rows``
      - seven flat and degenerate units (flat, impulse, identical rows,
-       checkerboard, letterbox)
-     - records with their singular flags and default taps
-     - specification 5.5, 6.5; DR-4
+       checkerboard, letterbox); then a natural Cb unit with noise, a Cr unit
+       and a luma unit whose rows alternate between two levels
+       (``sgr_rows``)
+     - records with their singular flags and default taps; every beat of the
+       ``sgr_rows`` records, whose radius-2 sets depend on the row parity
+     - specification 5.5, 6.4, 6.5; DR-4, DR-23
    * - ``framing``
      - a malformed stream: early ``smp_first``, plane code 3, beats without
        ``smp_first``
      - records of the complete units, ``ERR_COUNT`` (3), ``UNIT_COUNT``,
        clear by write
      - specification 3.3, 8.2; DR-7
+   * - ``copy_reuse`` (after ``framing``)
+     - units A and B at full rate, the first beat of C offered until a copy
+       frees, a plane-3 first beat at the next edge, then units D and E
+     - that the case occurs (both copies held while C waits, C and the
+       plane-3 beat at consecutive edges, D loading while B holds the other
+       copy), every record, ``ERR_COUNT`` (1), ``UNIT_COUNT`` (4)
+     - specification 8.1, 8.2
    * - ``regs``
      - every register, unmapped addresses, back-to-back transfers, one unit
        with a framing error, core accesses during a core reset
@@ -77,15 +88,18 @@ cycles in 7.7 s (out folder ``build/signoff_runs/bench_mut2``).
      - interface 3, 4.2
    * - ``bist_fault`` (``[3]``)
      - ``+macro_fault=[3]``: bit 3 stuck at one in ``u_ubuf.g_mem[3]``,
-       ``u_corr.g_bank[3]`` and ``u_sgr.g_mem[3]``; two runs, a beat waiting
-       on the stream
-     - ``bist_fail``, ``BIST_STATUS``, ``BIST_RESULT`` = ``0x0080_0808``
-       after each run and no other bit during run 2, ``BIST_CYCLES``, a pin
+       ``u_corr.g_bank[3]`` and ``u_sgr.g_mem[3]``, and bits 4 and 5 of word
+       9 bridged as a wired OR in the macros ``[1]``; two runs, a beat
+       waiting on the stream
+     - ``bist_fail``, ``BIST_STATUS``, ``BIST_RESULT`` of the stuck bits
+       after the first pass and with the bridged macros added at the end, no
+       other bit during run 2, ``BIST_CYCLES``, a pin
        start refused while busy, results cleared by a core reset
      - interface 5; one macro of each group
-   * - ``bist_fault`` (``u_ram``)
-     - ``+macro_fault=u_ram``: every macro faulty
-     - as above, with ``BIST_RESULT`` = ``0x00FF_FFFF``
+   * - ``bist_fault`` (``g_mem``)
+     - ``+macro_fault=g_mem``: every unit buffer and self-guided macro
+       faulty, and every bank bridged as a wired AND
+     - as above, with ``BIST_RESULT`` = ``0x00FF_FFFF`` at the end
      - interface 5.2, the compare of all 24 macros
    * - ``bist_busy``
      - starts with ``bist_en`` low; ``bist_en`` raised inside a unit and
@@ -94,7 +108,13 @@ cycles in 7.7 s (out folder ``build/signoff_runs/bench_mut2``).
        ``bist_en`` falls, ``BIST_RESULT`` zero, ``bist_done`` held through
        traffic, unit numbers restarted
      - interface 3.3, 5.1; DR-5
-   * - ``reset_core``
+   * - ``bist_edges`` (after ``bist_busy``)
+     - ``bist_en`` raised between two edges with the block idle and a Cb
+       unit offered at full rate from the next edge, lowered after 20, 1 and
+       3 edges with the first beat still offered
+     - ``smp_ready`` low at every edge with ``bist_en`` high, every beat
+       taken after the fall, the records, ``ERR_COUNT`` and ``UNIT_COUNT``
+     - interface 5.1
      - core resets in a load, in a record, in the second load with the first
        unit in the engines, and against a read at 14 offsets
      - records after each reset, ``UNIT_COUNT`` and ``ERR_COUNT`` cleared,
@@ -162,6 +182,7 @@ out folder                          all          control      survivors
 ``build/signoff_runs/mut2``         27 of 30     18 of 20     5, 12, 24, 90, 97
 ``build/signoff_runs/mut4``         28 of 30     18 of 20     5, 24, 90, 97
 ``build/signoff_runs/ci_function``  29 of 30     19 of 20     5, 96
+release 1.3 (``make bench``)        29 of 30     19 of 20     5, 96
 =================================== ============ ============ ============
 
 In the first two, mutant 14 was proven equivalent by the tool and mutant 99
@@ -207,7 +228,7 @@ Table 4.2 gives each survivor and its outcome.
      - equivalent
      - See section 4.4.
    * - 97, later 96
-     - synchronous reset of ``s2_pf`` lost (``lre_sgr.sv``, line 705, later 723)
+     - synchronous reset of ``s2_pf`` lost (``lre_sgr.sv``, line 705, later 725)
      - equivalent
      - See section 4.5.
 

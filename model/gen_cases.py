@@ -145,6 +145,18 @@ def case_corr_chroma(rng):
     return [(1,) + natural_unit(rng, 1), (2,) + natural_unit(rng, 2, detail=1.4)]
 
 
+def case_sgr_rows(rng):
+    units = [(1,) + natural_unit(rng, 1)]
+
+    # Rows alternate between two levels, so even and odd rows have unlike boxes
+    for plane, low, high in ((2, 380, 620), (0, 300, 700)):
+        L = lre.sizes(plane)[1]
+        level = np.where(np.arange(L) % 2 == 0, low, high)[:, None]
+        src = np.clip(level + rng.normal(0, 8, (L, L)), 0, 1023).astype(np.int64)
+        units.append((plane, src, cdef_error(rng, src)))
+    return units
+
+
 def unit_beats(plane, src, dgd, first_plane=None, rng=None):
     """(first, plane, data) beats of one unit; other beats carry random plane codes when rng is given."""
     data = lre.pack_unit(src, dgd, plane)
@@ -177,6 +189,20 @@ def framing_beats(rng):
         beats.append((0, int(rng.integers(0, 4)), int(rng.integers(0, 1 << 62)) << 18 | int(rng.integers(0, 1 << 18))))
 
     beats += unit_beats(0, *good[3], rng=rng)
+    return beats
+
+
+def copy_reuse_beats(rng):
+    units = [natural_unit(rng, plane) for plane in (1, 2, 1, 1, 2)]
+
+    # Two units to fill both copies
+    beats = unit_beats(1, *units[0]) + unit_beats(2, *units[1])
+
+    # Lone first beat, then plane code 3 on the next beat
+    lone = unit_beats(1, *units[2])
+    beats += [lone[0], (1, 3, lone[1][2])]
+
+    beats += unit_beats(1, *units[3]) + unit_beats(2, *units[4])
     return beats
 
 
@@ -231,6 +257,11 @@ def main(argv=None):
     if framing[1:] != (4, 3):
         raise RuntimeError("framing: expected 4 records and 3 errors, got %d and %d" % framing[1:])
     summary.append(("framing", framing))
+    copy_reuse = write_case(args.out, "copy_reuse", copy_reuse_beats(np.random.default_rng(707)))
+    if copy_reuse[1:] != (4, 1):
+        raise RuntimeError("copy_reuse: expected 4 records and 1 error, got %d and %d" % copy_reuse[1:])
+    summary.append(("copy_reuse", copy_reuse))
+    summary.append(("sgr_rows", unit_case(args.out, "sgr_rows", case_sgr_rows(np.random.default_rng(808)))))
     summary.append(("corr_luma", unit_case(args.out, "corr_luma", case_corr_luma(np.random.default_rng(505)), True)))
     summary.append(("corr_chroma", unit_case(args.out, "corr_chroma", case_corr_chroma(np.random.default_rng(606)),
                                              True)))

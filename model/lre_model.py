@@ -469,6 +469,7 @@ def wiener(H, M, plane, trace=None):
 XTAB = np.array([1] + [(513 * z + 1) // (2 * z + 2) for z in range(1, 255)] + [256], dtype=np.int64)
 
 W_3X3 = ((3, 4, 3), (4, 4, 4), (3, 4, 3))
+W_ROW = (5, 6, 5)
 
 
 def _box_terms(X, N, r, s):
@@ -492,16 +493,30 @@ def _box_terms(X, N, r, s):
     return A, B
 
 
-def _filter(X, N, A, B):
+def _filter(X, N, A, B, r):
+    """f for every interior sample. Radius 1 weights the 3x3 neighbourhood.
+    Radius 2 reads only the box rows -1, 1, 3, ...: an even row takes the rows
+    above and below and rounds by 9 bits, an odd row its own row and rounds by 8."""
     aw = np.zeros((N, N), dtype=np.int64)
     bw = np.zeros((N, N), dtype=np.int64)
-    for dy in range(3):
-        for dx in range(3):
-            w = W_3X3[dy][dx]
-            aw += w * A[dy:dy + N, dx:dx + N]
-            bw += w * B[dy:dy + N, dx:dx + N]
     Xi = X[3:3 + N, 3:3 + N]
-    flt = (aw * Xi + bw + 256) >> 9
+    if r == 1:
+        for dy in range(3):
+            for dx in range(3):
+                w = W_3X3[dy][dx]
+                aw += w * A[dy:dy + N, dx:dx + N]
+                bw += w * B[dy:dy + N, dx:dx + N]
+        flt = (aw * Xi + bw + 256) >> 9
+        return flt - (Xi << 4)
+    flt = np.zeros((N, N), dtype=np.int64)
+    for dx in range(3):
+        w = W_ROW[dx]
+        aw[0::2] += w * (A[0:N:2, dx:dx + N] + A[2:N + 2:2, dx:dx + N])
+        bw[0::2] += w * (B[0:N:2, dx:dx + N] + B[2:N + 2:2, dx:dx + N])
+        aw[1::2] += w * A[2:N + 1:2, dx:dx + N]
+        bw[1::2] += w * B[2:N + 1:2, dx:dx + N]
+    flt[0::2] = (aw[0::2] * Xi[0::2] + bw[0::2] + 256) >> 9
+    flt[1::2] = (aw[1::2] * Xi[1::2] + bw[1::2] + 128) >> 8
     return flt - (Xi << 4)
 
 
@@ -511,8 +526,8 @@ def sgr_filters(src, dgd, plane, set_no):
     N = sizes(plane)[0]
     r0, r1, s0, s1 = SGR_SETS[set_no]
     zero = np.zeros((N, N), dtype=np.int64)
-    f0 = _filter(X, N, *_box_terms(X, N, 2, s0)) if r0 else zero
-    f1 = _filter(X, N, *_box_terms(X, N, 1, s1)) if r1 else zero
+    f0 = _filter(X, N, *_box_terms(X, N, 2, s0), 2) if r0 else zero
+    f1 = _filter(X, N, *_box_terms(X, N, 1, s1), 1) if r1 else zero
     d = (S[3:3 + N, 3:3 + N] - X[3:3 + N, 3:3 + N]) << 4
     return f0, f1, d
 
@@ -767,13 +782,20 @@ def _scalar_f(X, y, x, r, s):
         return A, ((256 - A) * total * BOX_INV[r] + 2048) >> 12
 
     aw = bw = 0
-    for dy in (-1, 0, 1):
-        for dx in (-1, 0, 1):
-            w = 4 if dy == 0 or dx == 0 else 3
-            A, B = box(y + dy, x + dx)
-            aw += w * A
-            bw += w * B
-    return ((aw * at(y, x) + bw + 256) >> 9) - (at(y, x) << 4)
+    if r == 1:
+        shift = 9
+        taps = [(dy, dx, 4 if dy == 0 or dx == 0 else 3) for dy in (-1, 0, 1) for dx in (-1, 0, 1)]
+    elif y % 2 == 0:
+        shift = 9
+        taps = [(dy, dx, 6 if dx == 0 else 5) for dy in (-1, 1) for dx in (-1, 0, 1)]
+    else:
+        shift = 8
+        taps = [(0, dx, 6 if dx == 0 else 5) for dx in (-1, 0, 1)]
+    for dy, dx, w in taps:
+        A, B = box(y + dy, x + dx)
+        aw += w * A
+        bw += w * B
+    return ((aw * at(y, x) + bw + (1 << (shift - 1))) >> shift) - (at(y, x) << 4)
 
 
 def self_test(verbose=True):
@@ -864,7 +886,7 @@ def self_test(verbose=True):
         S, X = _natural(rng, L)
         X[3:6, 3:9] = 1023
         X[L - 6:, L - 9:L - 3] = 0
-        points = [(0, 0), (0, N - 1), (N - 1, 0), (N - 1, N - 1), (1, 1)] + \
+        points = [(0, 0), (0, N - 1), (N - 1, 0), (N - 1, N - 1), (1, 1), (2, 5), (3, 5)] + \
             [tuple(int(v) for v in rng.integers(0, N, 2)) for _ in range(6)]
         ok = True
         for k in (0, 7, 10, 15):

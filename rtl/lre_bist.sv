@@ -5,6 +5,7 @@
 module lre_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        bist_en,
   input  logic        bist_mode,
   input  logic        bist_start_pin,
   input  logic        bist_start_write,
@@ -79,7 +80,8 @@ module lre_bist (
   logic refused;
 
   assign start_req = pin_rise || bist_start_write;
-  assign start     = start_req && bist_mode && !busy && dp_idle;
+  // The raw pin, as it selects the macro muxes that the run drives
+  assign start     = start_req && bist_en && !busy && dp_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

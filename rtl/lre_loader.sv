@@ -191,10 +191,12 @@ module lre_loader (
 
   assign count_next = count + 2'(beat_push) - 2'(pop);
 
-  // A first beat is taken only while a copy is free.
+  // A first beat is taken only while a copy is free. The copy of a unit just
+  // opened shows as loading only from the second cycle after its first beat,
+  // so no first beat is taken while its load_start is on the way to free.
   assign ready_next = ~hold
                     & (count_next != 2'd2)
-                    & ((frame_next == UNIT) | ((free != 2'b00) & ~done_next));
+                    & ((frame_next == UNIT) | ((free != 2'b00) & ~done_next & ~load_start));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

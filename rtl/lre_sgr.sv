@@ -1227,6 +1227,7 @@ module lre_sgr
   logic        s13_ff;
   logic        s13_fl;
   logic [6:0]  s13_x;
+  logic        s13_odd;
   logic [7:0]  s13_a2;
   logic [7:0]  s13_a1;
   logic [17:0] s13_b2;
@@ -1247,11 +1248,12 @@ module lre_sgr
   end
 
   always_ff @(posedge gclk) begin
-    s13_x  <= cur_x;
-    s13_a2 <= s12_a2;
-    s13_a1 <= s12_a1;
-    s13_b2 <= s12_b2;
-    s13_b1 <= s12_b1;
+    s13_x   <= cur_x;
+    s13_odd <= cur_y[0];
+    s13_a2  <= s12_a2;
+    s13_a1  <= s12_a1;
+    s13_b2  <= s12_b2;
+    s13_b1  <= s12_b1;
   end
 
   logic        s14_fv;
@@ -1263,6 +1265,7 @@ module lre_sgr
   logic [17:0] s14_vcb [2];
   logic        s14_wen;
   logic [6:0]  s14_x;
+  logic        s14_odd;
   logic [51:0] s14_wdata [2];
 
   always_ff @(posedge gclk) begin
@@ -1298,7 +1301,8 @@ module lre_sgr
   end
 
   always_ff @(posedge gclk) begin
-    s14_x <= s13_x;
+    s14_x   <= s13_x;
+    s14_odd <= s13_odd;
   end
 
   assign mem_wen[2]   = advance & s14_wen;
@@ -1308,7 +1312,11 @@ module lre_sgr
   assign mem_wdata[2] = {12'd0, s14_wdata[0]};
   assign mem_wdata[3] = {12'd0, s14_wdata[1]};
 
-  // Stage 14: side column weights (3, 4, 3) and centre column weights (4, 4, 4)
+  // Stage 14: side and centre column weights. Radius 1 weights its rows
+  // (3, 4, 3) and (4, 4, 4). Radius 2 weights only the odd box rows, by 5 at
+  // the sides and 6 in the centre: an even filtered row takes the rows above
+  // and below, and an odd one its own row twice, which keeps the 9-bit
+  // rounding of the filter for the 8-bit rounding of an odd row.
   logic        s15_fv;
   logic        s15_ff;
   logic        s15_fl;
@@ -1335,12 +1343,26 @@ module lre_sgr
     end
   end
 
+  // Row terms of radius 2: rows y-1 and y+1 of an even row, 2 x row y of an odd one
+  logic [8:0]  row_a;
+  logic [18:0] row_b;
+
+  assign row_a = s14_odd ? {s14_vca[0], 1'b0} : s14_v1a[0];
+  assign row_b = s14_odd ? {s14_vcb[0], 1'b0} : s14_v1b[0];
+
+  always_ff @(posedge gclk) begin
+    s15_ea[0] <= 12'(row_a) + (12'(row_a) << 2);
+    s15_ma[0] <= (12'(row_a) << 1) + (12'(row_a) << 2);
+    s15_eb[0] <= 22'(row_b) + (22'(row_b) << 2);
+    s15_mb[0] <= (22'(row_b) << 1) + (22'(row_b) << 2);
+    s15_ea[1] <= 12'(s14_v1a[1]) + (12'(s14_v1a[1]) << 1) + (12'(s14_vca[1]) << 2);
+    s15_ma[1] <= (12'(s14_v1a[1]) + 12'(s14_vca[1])) << 2;
+    s15_eb[1] <= 22'(s14_v1b[1]) + (22'(s14_v1b[1]) << 1) + (22'(s14_vcb[1]) << 2);
+    s15_mb[1] <= (22'(s14_v1b[1]) + 22'(s14_vcb[1])) << 2;
+  end
+
   for (genvar r = 0; r < 2; r++) begin : g_weight
     always_ff @(posedge gclk) begin
-      s15_ea[r]   <= 12'(s14_v1a[r]) + (12'(s14_v1a[r]) << 1) + (12'(s14_vca[r]) << 2);
-      s15_ma[r]   <= (12'(s14_v1a[r]) + 12'(s14_vca[r])) << 2;
-      s15_eb[r]   <= 22'(s14_v1b[r]) + (22'(s14_v1b[r]) << 1) + (22'(s14_vcb[r]) << 2);
-      s15_mb[r]   <= (22'(s14_v1b[r]) + 22'(s14_vcb[r])) << 2;
       prev_ea[r]  <= s15_ea[r];
       prev_ma[r]  <= s15_ma[r];
       prev2_ea[r] <= prev_ea[r];

@@ -139,7 +139,7 @@ module lre_top (
   lre_loader u_loader (
     .clk        (clk),
     .rst_n      (dp_rst_n),
-    .smp_valid  (smp_valid),
+    .smp_valid  (smp_valid & ~bist_en),
     .smp_ready  (loader_ready),
     .smp_data   (smp_data),
     .smp_first  (smp_first),
@@ -160,8 +160,10 @@ module lre_top (
     .in_unit    (loader_in_unit)
   );
 
-  // No beat transfers in the cycle the core reset asserts
-  assign smp_ready = loader_ready & rst_n_core;
+  // No beat transfers in the cycle the core reset asserts. The raw BIST pin
+  // gates both sides of the handshake, as it switches the unit buffer writes
+  // to the BIST muxes two or three cycles before the loader's hold is seen.
+  assign smp_ready = loader_ready & rst_n_core & ~bist_en;
 
   logic         a_req;
   logic         a_copy;
@@ -506,6 +508,7 @@ module lre_top (
   lre_bist u_bist (
     .clk              (clk),
     .rst_n            (rst_n_core),
+    .bist_en          (bist_en),
     .bist_mode        (bist_mode),
     .bist_start_pin   (bist_start),
     .bist_start_write (bist_start_write),

@@ -14,6 +14,7 @@ module lre_tb;
   localparam int  MAX_LINES     = 1024;
   localparam int  MAX_UNITS     = 64;
   localparam int  RECORD_BEATS  = 19;
+  localparam int  CHROMA_BEATS  = 361;
   localparam int  DETAIL_LIMIT  = 12;
   localparam int  SB_LIMIT      = 120000;
 
@@ -25,6 +26,10 @@ module lre_tb;
   localparam int  REG_LIMIT     = 4;
   localparam int  CORE_LIMIT    = 12;
   localparam int  SYNC_SLACK    = 3;
+
+  // Edges that a first beat must wait for a copy in copy_reuse: far more
+  // than the loader's own latency, so the wait shows that both copies were held
+  localparam int  REUSE_WAIT    = 200;
 
   // BIST run length: two March C- passes of ten operations on each of 256
   // words, plus 11 cycles of start synchronizer and drain, from the start
@@ -180,11 +185,17 @@ module lre_tb;
   bit    checks_on;
   logic [31:0] rng_state;
 
+  // Counts at the start of the current test, so each test of a run prints its own first errors
+  int    errors_base;
+  int    mismatches_base;
+
   initial begin
-    errors     = 0;
-    checks     = 0;
-    mismatches = 0;
-    checks_on  = 1'b0;
+    errors          = 0;
+    checks          = 0;
+    mismatches      = 0;
+    checks_on       = 1'b0;
+    errors_base     = 0;
+    mismatches_base = 0;
   end
 
   function automatic logic [31:0] rand32();
@@ -204,7 +215,7 @@ module lre_tb;
 
   function automatic void fail(string what);
     errors++;
-    if (errors <= 40) begin
+    if (errors - errors_base <= 40) begin
       $display("ERROR %s cycle %0d: %s", test_name, cycle, what);
     end
   endfunction
@@ -273,6 +284,11 @@ module lre_tb;
   int          bist_en_cycles;
   logic [95:0] junk;
 
+  // Edge of each beat's first offer and of its transfer, by beat number
+  longint      offer_edge [MAX_BEATS];
+  longint      take_edge  [MAX_BEATS];
+  bit          offer_logged;
+
   initial begin
     smp_valid            = 1'b0;
     smp_first            = 1'b0;
@@ -285,6 +301,7 @@ module lre_tb;
     source_long_max      = 0;
     source_idle_left     = 0;
     bist_en_cycles       = 0;
+    offer_logged         = 1'b0;
     forever begin
       @(negedge clk);
       #(SETTLE_NS);
@@ -309,10 +326,20 @@ module lre_tb;
         end
       end
 
+      // The beat goes out at the coming edge, numbered cycle + 1
+      if (smp_valid && !offer_logged && source_sent < MAX_BEATS) begin
+        offer_edge[source_sent] = cycle + 1;
+        offer_logged = 1'b1;
+      end
+
       if (smp_valid && smp_ready) begin
+        if (source_sent < MAX_BEATS) begin
+          take_edge[source_sent] = cycle + 1;
+        end
         void'(source_queue.pop_front());
         source_sent++;
         source_holding = 1'b0;
+        offer_logged   = 1'b0;
       end else begin
         source_holding = smp_valid;
       end
@@ -334,6 +361,7 @@ module lre_tb;
   // ==========================================================================
 
   logic [64:0] expect_queue [$];
+  logic [64:0] seen_queue [$];
   longint      record_end_cycle [$];
   int          record_beat;
   int          unit_expected;
@@ -354,6 +382,7 @@ module lre_tb;
   task automatic take_beat(input logic [63:0] data, input logic last);
     logic [64:0] want;
     beats_taken++;
+    seen_queue.push_back({last, data});
     if (sink_compare) begin
       if (expect_queue.size() == 0) begin
         mismatches++;
@@ -371,7 +400,7 @@ module lre_tb;
           if (record_bad == 1) begin
             record_first_bad = record_beat;
           end
-          if (mismatches <= DETAIL_LIMIT) begin
+          if (mismatches - mismatches_base <= DETAIL_LIMIT) begin
             fail($sformatf("record %0d beat %0d: expected last %b data %h, seen last %b data %h",
                            records_done, record_beat, want[64], want[63:0], last, data));
           end else begin
@@ -678,6 +707,7 @@ module lre_tb;
     source_queue.delete();
     source_holding      = 1'b0;
     source_sent         = 0;
+    offer_logged        = 1'b0;
     expect_queue.delete();
     record_beat         = 0;
     record_bad          = 0;
@@ -1436,9 +1466,236 @@ module lre_tb;
     expect_drained();
   endtask
 
+  // --------------------------------------------------------------------------
+  // bist_edges: bist_en pulses around a unit offered at full rate
+  // --------------------------------------------------------------------------
+  bit     edge_watch;
+  int     edge_high;
+  int     edge_offered;
+
+  // No beat at an edge where bist_en is high
+  initial begin
+    edge_watch   = 1'b0;
+    edge_high    = 0;
+    edge_offered = 0;
+    forever begin
+      @(negedge clk);
+      #(MONITOR_NS);
+      if (edge_watch && bist_en) begin
+        edge_high++;
+        if (smp_valid) begin
+          edge_offered++;
+        end
+        check(!smp_ready, $sformatf("smp_ready high at edge %0d with bist_en high, smp_valid %b",
+                                    cycle + 1, smp_valid));
+      end
+    end
+  end
+
+  // Unit offered from the edge after bist_en rises, which falls pulse edges later
+  task automatic bist_pulse(input int unit, input int pulse);
+    int     sent_before;
+    int     records_before;
+    longint rise_edge;
+    longint fall_edge;
+
+    wait_dp_idle(200);
+    reg_expect(ADDR_DP_STATUS, DP_IDLE_ALL, 32'hFFFF_FFFF);
+    check(source_queue.size() == 0, "beats queued before bist_en rises");
+    sent_before    = source_sent;
+    records_before = records_done;
+
+    // Rise
+    @(negedge clk);
+    bist_en      = 1'b1;
+    rise_edge    = cycle + 1;
+    edge_high    = 0;
+    edge_offered = 0;
+    edge_watch   = 1'b1;
+    push_unit(unit);
+    repeat (pulse) @(negedge clk);
+
+    // Fall, with the first beat still on offer
+    bist_en   = 1'b0;
+    fall_edge = cycle + 1;
+    #(MONITOR_NS);
+    check(smp_valid, "no beat on offer as bist_en falls");
+    check(edge_high == pulse && edge_offered == pulse,
+          $sformatf("%0d edges with bist_en high, %0d of them with a beat on offer, expected %0d",
+                    edge_high, edge_offered, pulse));
+
+    wait_records(records_before + 1, 60000);
+    edge_watch = 1'b0;
+    check(source_sent == sent_before + CHROMA_BEATS,
+          $sformatf("%0d beats taken for a unit of %0d", source_sent - sent_before, CHROMA_BEATS));
+    $display("bist_en high at edges %0d to %0d, first beat taken at edge %0d",
+             rise_edge, fall_edge - 1, take_edge[sent_before]);
+  endtask
+
+  task automatic run_bist_edges();
+    load_case("chroma_mix");
+    power_on_reset();
+    set_source(0, 0, 0);
+    set_sink(100, 0, 0);
+
+    // Pulses longer than the bist_en synchronizer, shorter, and as long
+    bist_pulse(0, 20);
+    bist_pulse(1, 1);
+    bist_pulse(2, 3);
+
+    expect_drained();
+    check(records_compared == 3, $sformatf("%0d records compared, expected 3", records_compared));
+    reg_expect(ADDR_ERR_COUNT, 32'd0, 32'hFFFF_FFFF);
+    reg_expect(ADDR_UNIT_COUNT, 32'd3, 32'hFFFF_FFFF);
+    reg_expect(ADDR_DP_STATUS, DP_IDLE_ALL, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // copy_reuse: plane code 3 right after a lone first beat, one copy busy
+  // --------------------------------------------------------------------------
+  task automatic run_copy_reuse();
+    logic [31:0] rdata;
+    logic [64:0] want;
+    logic [64:0] seen;
+    int          lone;
+    int          records;
+    int          held_reads;
+    int          line;
+
+    // Units 0 and 1, the lone first beat, the plane-3 beat, then more units
+    load_case("copy_reuse");
+    lone    = 2 * CHROMA_BEATS;
+    records = record_lines / RECORD_BEATS;
+    if (beat_total <= lone + 2 || case_beats[lone][82:80] != 3'b101 || case_beats[lone + 1][82:80] != 3'b111
+        || case_beats[lone + 2][82:80] != 3'b101 || unit_start[1] != CHROMA_BEATS
+        || case_beats[0][81:80] == 2'd0 || case_beats[CHROMA_BEATS][81:80] == 2'd0) begin
+      fail("copy_reuse does not hold two chroma units, a lone first beat, a plane-3 first beat and a Cb unit");
+      return;
+    end
+
+    power_on_reset();
+    set_source(0, 0, 0);
+    set_sink(100, 0, 0);
+    push_whole_case();
+
+    // Both copies held while the lone first beat waits
+    wait_sent(lone, 20000);
+    held_reads = 0;
+    while (source_sent <= lone && held_reads < 1000) begin
+      reg_read(ADDR_DP_STATUS, rdata);
+      if (source_sent <= lone) begin
+        held_reads++;
+        check(rdata[2:0] == 3'b000,
+              $sformatf("DP_STATUS %h while the lone first beat waits, expected busy with both copies held", rdata));
+      end
+    end
+    wait_sent(lone + 2, 20000);
+    $display("lone first beat offered at edge %0d, taken at %0d; plane-3 beat taken at %0d; %0d DP_STATUS reads",
+             offer_edge[lone], take_edge[lone], take_edge[lone + 1], held_reads);
+    check(held_reads > 0, "no DP_STATUS read while the lone first beat waited");
+    check(take_edge[lone] - offer_edge[lone] >= REUSE_WAIT,
+          $sformatf("lone first beat waited %0d edges for a copy, expected at least %0d",
+                    take_edge[lone] - offer_edge[lone], REUSE_WAIT));
+    check(take_edge[lone + 1] == take_edge[lone] + 1,
+          $sformatf("lone first beat taken at edge %0d and the plane-3 beat at %0d, not at consecutive edges",
+                    take_edge[lone], take_edge[lone + 1]));
+
+    // Unit 2 loads into one copy while unit 1 still holds the other
+    reg_read(ADDR_DP_STATUS, rdata);
+    $display("DP_STATUS %h at cycle %0d, %0d beats of unit 2 taken", rdata, cycle, source_sent - lone - 2);
+    check(source_sent < lone + 2 + CHROMA_BEATS, "DP_STATUS read came after unit 2 had loaded");
+    check(rdata[3:0] == 4'b1000,
+          $sformatf("DP_STATUS %h while unit 2 loads, expected a unit in the loader and both copies held", rdata));
+
+    // Sets 10 to 13 use the radius-1 filter alone, checked as each record ends
+    for (int r = 0; r < records; r++) begin
+      wait_records(r + 1, 100000);
+      if (records_done <= r) begin
+        break;
+      end
+      line = r * RECORD_BEATS;
+      check(seen_queue[line][35:32] == case_records[line][35:32],
+            $sformatf("record %0d: flags of sets 10 to 13 %h, expected %h", r, seen_queue[line][35:32],
+                      case_records[line][35:32]));
+      for (int k = 10; k <= 13; k++) begin
+        want = case_records[line + 3 + k][64:0];
+        seen = seen_queue[line + 3 + k];
+        check(seen == want, $sformatf("record %0d set %0d: xq1 %0d err %0d, expected xq1 %0d err %0d", r, k,
+                                      $signed(seen[31:16]), seen[63:32], $signed(want[31:16]), want[63:32]));
+      end
+    end
+
+    expect_drained();
+    check(record_end_cycle.size() == records && record_end_cycle[1] > take_edge[lone + 1],
+          "record of unit 1 ended before the plane-3 beat, so copy 1 was not shown busy at that edge");
+    reg_expect(ADDR_ERR_COUNT, framing_errors, 32'hFFFF_FFFF);
+    reg_expect(ADDR_UNIT_COUNT, records, 32'hFFFF_FFFF);
+    reg_expect(ADDR_DP_STATUS, DP_IDLE_ALL, 32'hFFFF_FFFF);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // sgr_rows: self-guided units whose even and odd rows differ
+  // --------------------------------------------------------------------------
+  task automatic run_sgr_rows();
+    load_case("sgr_rows");
+    power_on_reset();
+    set_source(0, 0, 0);
+    set_sink(100, 0, 0);
+    for (int u = 0; u < unit_total; u++) begin
+      push_unit(u);
+    end
+    wait_records(unit_total, 200000);
+    expect_drained();
+    check(records_compared == unit_total,
+          $sformatf("%0d records compared, expected %0d", records_compared, unit_total));
+    reg_expect(ADDR_UNIT_COUNT, unit_total, 32'hFFFF_FFFF);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
+
+  // A run may name several tests, separated by commas, which run in turn
+  string run_name;
+  string run_tests [$];
+
+  function automatic void split_tests(input string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        run_tests.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic int watchdog_of(input string name);
+    case (name)
+      "workload":     return 420000;
+      "singular":     return 420000;
+      "backpressure": return 300000;
+      "luma_stall":   return 250000;
+      default:        return 200000;
+    endcase
+  endfunction
+
+  // Bench state as after power-up, ahead of the next test of a run
+  task automatic bench_restart();
+    checks_on       = 1'b0;
+    errors_base     = errors;
+    mismatches_base = mismatches;
+    flush_traffic();
+    set_source(0, 0, 0);
+    set_sink(100, 0, 0);
+    source_idle_left = 0;
+    sink_compare     = 1'b1;
+    records_done     = 0;
+    records_compared = 0;
+    beats_taken      = 0;
+    record_end_cycle.delete();
+    seen_queue.delete();
+  endtask
 
   initial begin
     int seed;
@@ -1451,9 +1708,11 @@ module lre_tb;
     scan_in    = 16'd0;
     bist_en    = 1'b0;
     bist_start = 1'b0;
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
     end
+    split_tests(run_name);
+    test_name = run_tests[0];
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1462,40 +1721,47 @@ module lre_tb;
       rng_state = 32'h1;
     end
 
-    case (test_name)
-      "workload":     watchdog_cycles = 420000;
-      "singular":     watchdog_cycles = 420000;
-      "backpressure": watchdog_cycles = 300000;
-      "luma_stall":   watchdog_cycles = 250000;
-      default:        watchdog_cycles = 200000;
-    endcase
+    watchdog_cycles = 0;
+    foreach (run_tests[i]) begin
+      watchdog_cycles += watchdog_of(run_tests[i]);
+    end
 
     fork
       begin
         #(watchdog_cycles * period_ns);
-        $display("ERROR watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles);
+        $display("ERROR watchdog: test %s of run %s still running after %0d cycles", test_name, run_name,
+                 watchdog_cycles);
         $display("BENCH FAIL");
         $finish;
       end
     join_none
 
-    case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "singular":     run_singular();
-      "framing":      run_framing();
-      "regs":         run_regs();
-      "bist_fault":   run_bist_fault();
-      "bist_busy":    run_bist_busy();
-      "reset_core":   run_reset_core();
-      "reset_reg":    run_reset_reg();
-      "reset_both":   run_reset_both();
-      "luma_stall":   run_luma_stall();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (run_tests[i]) begin
+      test_name = run_tests[i];
+      if (i > 0) begin
+        bench_restart();
+      end
+      case (test_name)
+        "workload":     run_workload();
+        "backpressure": run_backpressure();
+        "singular":     run_singular();
+        "framing":      run_framing();
+        "regs":         run_regs();
+        "bist_fault":   run_bist_fault();
+        "bist_busy":    run_bist_busy();
+        "reset_core":   run_reset_core();
+        "reset_reg":    run_reset_reg();
+        "reset_both":   run_reset_both();
+        "luma_stall":   run_luma_stall();
+        "bist_edges":   run_bist_edges();
+        "copy_reuse":   run_copy_reuse();
+        "sgr_rows":     run_sgr_rows();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("%s: %0d cycles, %0d checks, %0d records compared, %0d record mismatches, %0d errors",
+               test_name, cycle, checks, records_compared, mismatches, errors);
+    end
 
-    $display("%s: %0d cycles, %0d checks, %0d records compared, %0d record mismatches, %0d errors",
-             test_name, cycle, checks, records_compared, mismatches, errors);
     if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");
     end else begin
