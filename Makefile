@@ -31,7 +31,9 @@ place: $(BUILD_DIR)/3_place.odb reports
 # holds a hash of the stage's inputs and is rewritten only when it changes, so
 # a fresh checkout reuses the stages that its files still match.
 STAMPS := $(BUILD_DIR)/stamps
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/config.mk
+SYNTH_INPUTS := $(RTL_FILES) flow/synth.tcl flow/config.mk
+# Synthesis reads the file list of design.json, not its bench settings
+SYNTH_TEXT := $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/config.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(SDC_FILES)
 GPL_INPUTS := flow/config.mk flow/setup.tcl flow/global_place.tcl flow/lre_flow.sdc
 PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_chains.tcl flow/cluster.tcl \
@@ -39,7 +41,7 @@ PLACE_INPUTS := flow/config.mk flow/setup.tcl flow/place.tcl flow/scan_chains.tc
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@cat $($(subst -,_,$*)_INPUTS) | sha256sum > $@.new
+	@{ $(if $($(subst -,_,$*)_TEXT),echo '$($(subst -,_,$*)_TEXT)';) cat $($(subst -,_,$*)_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:

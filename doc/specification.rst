@@ -854,7 +854,9 @@ of standard cells, 1.1% more, which puts the utilization at synthesis at
 15.3 RTL freeze
 ---------------
 
-The RTL is frozen at commit 4a88c33, the last commit that changed ``rtl/``
-or ``macros/``. Every layout run from R1 on uses that RTL. From here on an RTL
-change needs a reason from a report, a review or a failing test, and gets the
-same design review as the plan.
+The RTL of release 1.3 is frozen at commit c37c24d, the last commit that
+changed ``rtl/``. Layout runs R1 to R8 used the RTL of commit 4a88c33, and run
+R9 uses that of c37c24d, which adds the second BIST background and the three
+mends of the interface and self-guided pipe. An RTL change needs a reason
+from a report, a review or a failing test, and gets the same design review as
+the plan.
