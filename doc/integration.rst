@@ -284,12 +284,10 @@ The hand-off contains a Liberty model for each mode and corner, the abstract
 LEF, the GDS, the netlist, the SPEF, one self-contained SDC for each mode,
 the chain order and the register map, listed with sizes and checksums in its
 ``README.txt``. ASAP7 has one set of extraction rules, so one SPEF serves
-every corner. From release 1.2 on, ``make handoff`` writes the views from
-the final database of ECO 1 into ``build/lre_eco1/handoff``. The chain
-order is traced in the ECO's final netlist, whose chains hold the ECO's 40
-added flops, and the hand-off check finds each macro of the register map in
-that netlist. Table 8.1 gives the model to use in
-each mode.
+every corner. ``make handoff`` writes the views from the final database
+into ``build/lre/handoff``. The chain order is traced in the final netlist,
+and the hand-off check finds each macro of the register map in that
+netlist. Table 8.1 gives the model to use in each mode.
 
 .. table:: Table 8.1 Timing models
 
@@ -360,19 +358,14 @@ registers answer within 12 ``reg_clk`` cycles while ``clk`` runs.
    at the end of the run as after a core reset.
 
 ``bist_done`` and ``bist_fail`` give the same result on pins and hold until
-the next start that is taken, or a core reset. In the gate-level BIST runs of the
-release 1.0 sign-off (12 runs on the final netlist, some with a macro fault planted) a
-run took 2,571 ``clk`` cycles, 2.42 us
-at 941 ps, against the specification's 40,000. The interface specification,
-table 3.2, is the reference for the register map.
-
-Release 1.2 adds ECO 1, a second pass with an alternating data background
-(interface specification, section 5.2), which finds a bridge between two
-neighbouring bit lines of a macro. A run then takes 5,131 ``clk`` cycles,
-4.83 us at 941 ps, from the start pulse to ``bist_done``, and
+the next start that is taken, or a core reset. A run has two passes, the
+second with an alternating data background (interface specification,
+section 5.2), which finds a bridge between two neighbouring bit lines of a
+macro. It takes 5,131 ``clk`` cycles, 4.83 us at 941 ps, from the start
+pulse to ``bist_done``, against the specification's 40,000, and
 ``BIST_CYCLES`` reads 5,128. The bridged-bit runs on the placed netlist of
-the ECO (run E1) took 5,131 cycles and reported exactly the bridged macro.
-The register map and the pins are unchanged.
+run R9 took 5,131 cycles and reported exactly the bridged macro. The interface
+specification, table 3.2, is the reference for the register map.
 
 10 Power
 ========

@@ -9,8 +9,11 @@ memory BIST, full scan and clock gating.
 
 Release 1.3 (RTL of commit c37c24d) carries the second BIST background of
 ECO 1 in the RTL and mends three datapath faults (section "Release 1.3"
-below). Its layout is built anew by the main flow as run R9, which is in
-progress and not signed off. Release 1.1 (commit 88a45ba, run R8) is the
+below). Its layout is built anew by the main flow as run R9, which is not
+finished and not signed off: its global route stopped on the stage's own
+setup estimate (-75.0 ps at SS, where the same database read +1.3 ps in a
+session of its own), and its detailed route was started by hand on that
+database (`runs/runs.rst`, section 2.41). Release 1.1 (commit 88a45ba, run R8) is the
 last release signed off, with **SIGNOFF PASS** at level `lre` in the func,
 bist and shift modes and a passing release run (`runs/runs.rst`, sections
 2.36 and 2.37), and its hand-off views stay the current ones until release
