@@ -115,6 +115,7 @@ starts from a power-on reset with the bench state cleared.
      - ``smp_ready`` low at every edge with ``bist_en`` high, every beat
        taken after the fall, the records, ``ERR_COUNT`` and ``UNIT_COUNT``
      - interface 5.1
+   * - ``reset_core``
      - core resets in a load, in a record, in the second load with the first
        unit in the engines, and against a read at 14 offsets
      - records after each reset, ``UNIT_COUNT`` and ``ERR_COUNT`` cleared,
