@@ -103,7 +103,8 @@ Points that stay open:
 
 - Release 1.3 has no layout that meets timing yet. Run R9 misses setup by
   38.2 ps at SS after the ECO; the global-route stage needs a setup repair
-  after its hold repair (`signoff/pending`).
+  after its hold repair (`signoff/pending`). Until then a `make signoff`
+  from a fresh clone stops at the global-route check, as R9 did.
 - The global-route estimate read from the written guides in a session of
   its own put R9 at +1.3 ps where the extraction after the route read
   -111.8 ps, so only the stage's own estimate is used to judge a route.
