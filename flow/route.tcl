@@ -79,7 +79,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUST_M2)
 
 # The router writes a congestion report only where overflow is left
-file delete -force $reports/5_grt_congestion.rpt $reports/5_grt_congestion_repair.rpt
+file delete -force $reports/5_grt_congestion.rpt $reports/5_grt_congestion_repair.rpt \
+  $reports/5_grt_congestion_final.rpt
 global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $reports/5_grt_congestion.rpt
 
@@ -159,8 +160,26 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_slack "After hold repair"
+
+# The first setup repair removes buffers, and the electrical repair then
+# splits any net over the fan-out limit with plain buffers, with no regard
+# for timing. In run R9 it hung a BUFx2 on 32 loads of the unit buffer's
+# read select after the hold repair, and the stage ended 88 ps short of its
+# setup margin. Setup is repaired once more here without buffer removal,
+# and hold and the electrical limits after it, since setup repair does not
+# look at hold.
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN_PS) -repair_tns 100 -max_passes 4 \
+  -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_final.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+report_slack "After last repair"
 
 # ----------------------------------------------------------------------------
 # Antennas
