@@ -41,42 +41,6 @@ if {$step eq "route"} {
 }
 
 # ----------------------------------------------------------------------------
-# Threshold swaps applied to the routed database
-# ----------------------------------------------------------------------------
-if {$step eq "apply"} {
-  read_db $build/5_route.odb
-  set db [ord::get_db]
-  set block [ord::get_db_block]
-  set handle [open $build/5_eco_swaps.txt]
-  set count 0
-  foreach line [split [string trim [read $handle]] \n] {
-    if {$line eq ""} continue
-    lassign $line name master
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: no instance $name in 5_route.odb"
-    }
-    $inst swapMaster [$db findMaster $master]
-    incr count
-  }
-  close $handle
-
-  set unrouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-  }
-  if {$unrouted} {
-    error "eco: $unrouted nets have no wire after the swaps"
-  }
-  puts "ECO apply: $count threshold swaps on the routed database"
-  write_db $build/5_eco.odb
-  exit
-}
-
-# ----------------------------------------------------------------------------
 # Views at the slow, typical and fast corners
 # ----------------------------------------------------------------------------
 # The sign-off checks hold at TT as well, so the ECO times all three
@@ -90,36 +54,6 @@ foreach lib [string map {_FF_ _TT_} $::env(LIBS_FF)] {
 }
 foreach lib $::env(LIBS_FF) {
   read_liberty -corner ff $lib
-}
-
-if {$step in {shift swap}} {
-  read_db $build/5_route.odb
-} else {
-  read_db $build/5_eco_shift.odb
-}
-set block [ord::get_db_block]
-source $::env(SET_RC_TCL)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(CLOCK_ROUTING_LAYERS)
-
-foreach pattern [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R] {
-  set cells [get_lib_cells -quiet $pattern]
-  if {[llength $cells]} {
-    set_dont_use $cells
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-# The flow's extraction of run R1 read within 1 ps of the sign-off's, so the
-# ECO is judged on it. The kit has one set of rules for both corners. Nets
-# that the first session cut have no wires and are timed without them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build/5_eco_$step.spef
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $build/5_eco_$step.spef
 }
 
 proc net_driver {net} {
@@ -171,6 +105,166 @@ proc slack_lines {label} {
   }
   puts [join $lines \n]
   return $lines
+}
+
+# ----------------------------------------------------------------------------
+# Threshold swaps applied to the routed database
+# ----------------------------------------------------------------------------
+if {$step eq "apply"} {
+  read_db $build/5_route.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set handle [open $build/5_eco_swaps.txt]
+  set count 0
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name in 5_route.odb"
+    }
+    $inst swapMaster [$db findMaster $master]
+    incr count
+  }
+  close $handle
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "eco: $unrouted nets have no wire after the swaps"
+  }
+  puts "ECO apply: $count threshold swaps on the routed database"
+
+  # Shift hold on the shift SDC
+  # The flow's SDC holds test_mode at 0, so the swap session never sees a
+  # chain link from the core into the register domain, whose clock comes
+  # through the test clock mux in shift. Run R9 missed hold in shift at FF
+  # by 4.3 ps on such a link. The swaps keep every wire, so the swap
+  # session's extraction still holds. Only buffers whose fan-out ends at
+  # scan inputs alone take a slower threshold here, since they carry no
+  # function-mode path. They are swapped up to the ECO's hold margin.
+  # The SPEF is read ahead of the SDC, so that the port budgets count from
+  # the extracted tree.
+  foreach corner {ss tt ff} {
+    read_spef -corner $corner $build/5_eco_swap.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/lre_shift.sdc
+  set_propagated_clock [all_clocks]
+  set summary [slack_lines "shift before"]
+
+  set scan_only {}
+  proc scan_only {inst depth} {
+    global scan_only
+    set name [$inst getName]
+    if {[dict exists $scan_only $name]} {
+      return [dict get $scan_only $name]
+    }
+    set result 0
+    set output [$inst findITerm Y]
+    if {$depth < 8 && [string match BUF* [[$inst getMaster] getName]] && $output ne "NULL"} {
+      set net [$output getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set result 1
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          if {[[$iterm getMTerm] getName] eq "SI"} continue
+          if {![scan_only [$iterm getInst] [expr {$depth + 1}]]} {
+            set result 0
+            break
+          }
+        }
+      }
+    }
+    dict set scan_only $name $result
+    return $result
+  }
+
+  set margin $::env(ECO_HOLD_MARGIN_PS)
+  set shift_swaps {}
+  foreach round {1 2 3} {
+    set work {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
+          lappend cells [get_cells -of_objects $pin]
+        }
+      }
+      lappend work [list [get_property $path endpoint] $cells]
+    }
+    if {![llength $work]} break
+    set round_swaps 0
+    foreach entry $work {
+      lassign $entry endpoint cells
+      foreach cell $cells {
+        if {[get_property $endpoint slack_min] >= $margin} break
+        set inst [sta::sta_to_db_inst $cell]
+        if {![scan_only $inst 0]} continue
+        set master [get_property $cell ref_name]
+        if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]
+            && ![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} continue
+        set before [get_property $endpoint slack_min]
+        replace_cell $cell [lindex [get_lib_cells $slower] 0]
+        if {[worst_pin_slack [get_pins -of_objects $cell] max] < $::env(ECO_SETUP_MARGIN_PS)
+            || [get_property $endpoint slack_min] <= $before} {
+          replace_cell $cell [lindex [get_lib_cells $master] 0]
+          continue
+        }
+        dict set shift_swaps [$inst getName] $slower
+        incr round_swaps
+      }
+    }
+    if {!$round_swaps} break
+  }
+  lappend summary {*}[slack_lines "shift hold swaps"]
+  lappend summary [format "%-18s shift hold swaps %d" apply [dict size $shift_swaps]]
+  set handle [open $reports/5_eco_summary.txt a]
+  puts $handle [join $summary \n]
+  close $handle
+  set handle [open $build/5_eco_shift_swaps.txt w]
+  dict for {name master} $shift_swaps {
+    puts $handle [list $name $master]
+  }
+  close $handle
+  write_db $build/5_eco.odb
+  exit
+}
+
+if {$step in {shift swap}} {
+  read_db $build/5_route.odb
+} else {
+  read_db $build/5_eco_shift.odb
+}
+set block [ord::get_db_block]
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_ROUTING_LAYERS)
+
+foreach pattern [concat $::env(DONT_USE_CELLS) *_ASAP7_75t_R] {
+  set cells [get_lib_cells -quiet $pattern]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# The flow's extraction of run R1 read within 1 ps of the sign-off's, so the
+# ECO is judged on it. The kit has one set of rules for both corners. Nets
+# that the first session cut have no wires and are timed without them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/5_eco_$step.spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $build/5_eco_$step.spef
 }
 
 # ----------------------------------------------------------------------------
