@@ -9,16 +9,14 @@ memory BIST, full scan and clock gating.
 
 Release 1.3 (RTL of commit c37c24d) carries the second BIST background of
 ECO 1 in the RTL and mends three datapath faults (section "Release 1.3"
-below). Its layout is built anew by the main flow. The first such run
-(R9) is not a candidate: its global route stopped on setup (-75.0 ps at
-SS), the detailed route started by hand on that database routed to 0
-violations, and the extraction then read -111.8 ps of setup at SS, -38.2 ps
-after the flow's threshold swaps, on the unit buffer's read-select tree
-into the correlation array (`runs/runs.rst`, section 2.41). Release 1.3 is
-therefore not laid out or signed off yet. Release 1.1 (commit 88a45ba, run R8) is the
-last release signed off, with **SIGNOFF PASS** at level `lre` in the func,
-bist and shift modes and a passing release run (`runs/runs.rst`, sections
-2.36 and 2.37), and its hand-off views (built at that commit) stay the current ones until release
+below). Its layout is built anew by the main flow. Run R10 routed it to 0
+violations and, in the flow's own extraction, meets setup in func and bist
+by 5.5 ps at SS and hold by 0.2 ps at FF (`runs/runs.rst`, section 2.42).
+Its sign-off has not ended yet, so release 1.3 is not signed off. Release
+1.1 (commit 88a45ba, run R8) is the last release signed off, with
+**SIGNOFF PASS** at level `lre` in the func, bist and shift modes and a
+passing release run (`runs/runs.rst`, sections 2.36 and 2.37), and its
+hand-off views (built at that commit) stay the current ones until release
 1.3 is signed off.
 
 ![routed layout](runs/lre_route.png)
@@ -101,12 +99,12 @@ eco1-checks`), whose RTL and make files they match.
 
 Points that stay open:
 
-- Release 1.3 has no layout that meets timing yet. Run R9 misses setup by
-  38.2 ps at SS after the ECO; the global-route stage needs a setup repair
-  after its hold repair (`signoff/pending`). Until then a `make signoff`
-  from a fresh clone stops at the global-route check, as R9 did.
-- The global-route estimate read from the written guides in a session of
-  its own put R9 at +1.3 ps where the extraction after the route read
+- Release 1.3's layout (run R10) has not finished its sign-off
+  (`signoff/pending`). The earlier run R9 stopped at the global-route
+  check, because the electrical repair after the hold buffers undid the
+  setup repair. The stage now repairs setup once more after them.
+- A global-route estimate read from the written guides in a session of its
+  own put R9 at +1.3 ps where the extraction after the route read
   -111.8 ps, so only the stage's own estimate is used to judge a route.
 - The read indices of four register arrays (`coef_k`, `coef_r` and `store`
   in the Wiener solver, `snap` in the self-guided pipe) are wider than the
