@@ -21,7 +21,7 @@ hand-off views (built at that commit) stay the current ones until release
 
 ![routed layout](runs/lre_route.png)
 
-Final layout of run R8, release 1.1 (standard cells and fill in light blue,
+Final layout of run R10, release 1.3 (standard cells and fill in light blue,
 registers in dark blue, macros in orange): unit buffer row in the middle,
 correlation banks to the north, self-guided macros to the south, the monitor
 keep-out empty at the southwest corner.
