@@ -8,7 +8,7 @@ Nichel-LRE integration notes
 Nichel-LRE (top module ``lre_top``) is placed in the chip as one flat hard
 block of 271.026 x 216.810 um, with the core 1.35 um inside the die at the
 west and east edges and 1.08 um at the north and south edges. It holds 24
-SRAM macros and 147,490 standard cells (R6), runs its datapath on ``clk`` at
+SRAM macros and 140,790 standard cells (release 1.3, run R10), runs its datapath on ``clk`` at
 1.0625 GHz (941 ps) and its register port on ``reg_clk`` at 100 MHz, and has
 three modes (func, bist and shift), 16 scan chains and memory BIST. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid.
@@ -20,9 +20,11 @@ except where a table names an earlier run. Release 1.1 (run R8) has the same
 outline, pins, grid and RTL, and a new placement, tree and routing. Its
 sign-off figures are in the run record, section 2.36, its release run
 passed (section 2.37), and its hand-off views replace those of release
-1.0. Tables 4.1 and 4.2 give its final database. Its bist and shift power
-by ``make mode-power`` was 189.4 and 82.2 mW, with the IR drops of Table
-10.1.
+1.0. Its bist and shift power by ``make mode-power`` was 189.4 and
+82.2 mW, with the IR drops of Table 10.1. Release 1.3 (run R10) has the
+same outline, pins and grid, with new RTL, placement, tree and routing.
+Tables 4.1 and 4.2 give its final database, and its figures are in the
+run record, section 2.42.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
 and 4.2, the timing models, the power of Table 10.1 and the IR drops of
@@ -147,29 +149,27 @@ Table 4.1 gives the clock arrival at the register clock pins from the
 the same trees. The port budgets of section 8.2 count from the mean arrival,
 and chip registers that face the block are balanced to it.
 
-.. table:: Table 4.1 Clock arrival at the register clock pins, release 1.1 final database, run R8 (ps)
+.. table:: Table 4.1 Clock arrival at the register clock pins, release 1.3 final database, run R10 (ps)
 
    =========== =========== ====== ====== ====== ====== ====== ======
    mode        domain      corner sinks  min    mean   max    skew
    =========== =========== ====== ====== ====== ====== ====== ======
-   func, bist  ``clk``     SS     13,713 369.0  389.9  423.9  54.9
-   func, bist  ``clk``     TT     13,713 --     295.3  --     --
-   func, bist  ``clk``     FF     13,713 227.6  244.0  270.6  43.0
-   func, bist  ``reg_clk`` SS     121    132.2  133.8  139.2  7.0
-   func, bist  ``reg_clk`` TT     121    --     99.1   --     --
-   func, bist  ``reg_clk`` FF     121    78.1   79.7   84.1   6.0
-   shift       both        SS     13,834 369.0  390.2  428.7  59.7
-   shift       both        FF     13,834 227.6  244.1  270.6  43.0
+   func, bist  ``clk``     SS     13,755 315.8  357.4  400.9  85.1
+   func, bist  ``clk``     FF     13,755 191.8  222.5  265.0  73.3
+   func, bist  ``reg_clk`` SS     121    125.5  128.1  131.8  6.3
+   func, bist  ``reg_clk`` FF     121    74.8   77.3   80.1   5.3
+   shift       both        SS     13,876 315.8  357.7  400.9  85.1
+   shift       both        FF     13,876 191.8  222.6  265.0  73.3
    =========== =========== ====== ====== ====== ====== ====== ======
 
-The SS and FF rows come from the flow's clock report of the final database
-and the TT means from the sign-off run, which reports no minimum or maximum
-there. In shift both domains run from ``clk``: the test clock is tapped from
-the ``clk`` tree ahead of its leaves, so the register domain arrives among
-the core flops (R1 tapped it after the whole tree, about 440 ps behind). In
-func and bist the worst of the 358 ``clk`` port registers is 31.5, 26.5 and
-23.9 ps from the mean at SS, TT and FF, within the specification's 47.05 ps,
-and the worst of the 76 ``reg_clk`` port registers 4.8, 4.4 and 4.1 ps.
+The rows come from the flow's clock report of the final database. In shift
+both domains run from ``clk``: the test clock is tapped from the ``clk``
+tree ahead of its leaves, so the register domain arrives among the core
+flops (R1 tapped it after the whole tree, about 440 ps behind). In func and
+bist the 196 ``clk`` registers on port paths that the flow's report lists
+lie from 12.9 ps before to 2.7 ps after the mean at SS and from 5.5 ps
+before to 10.0 ps after it at FF, within the specification's 47.05 ps, and
+the 75 ``reg_clk`` port registers within 2.7 ps of theirs.
 
 4.2 Macro clock lead
 --------------------
@@ -181,21 +181,23 @@ after its launching flops at SS, because its tap was chosen before the
 global route stage balanced the tree again (runs record, section 2.27). The
 ECO gave the two buffers that clock that macro alone the faster threshold,
 which brought it to 7.0 ps after its launching flops in release 1.0
-(runs record, sections 2.30 and 2.33). In release 1.1 every macro is
-clocked ahead of its launching flops at both corners, by at least 2.3 ps
-at SS and 0.2 ps at FF.
+(runs record, sections 2.30 and 2.33). In release 1.3 (run R10) the
+correlation banks ``u_corr.g_bank[1]`` and ``[3]`` are clocked after their
+launching flops, by up to 42.9 ps at SS and 6.3 ps at FF, and their input
+hold is met by the flow's hold buffers instead (0.5 ps of slack at the
+worst bank in the flow's report).
 Table 4.2 gives the lead (the launching flops' mean arrival less the
 macro's) and the macro clock arrival, from the flow's clock report of the
 final database, which covers SS and FF only.
 
-.. table:: Table 4.2 Macro clock lead and arrival, release 1.1 final database, run R8 (ps)
+.. table:: Table 4.2 Macro clock lead and arrival, release 1.3 final database, run R10 (ps)
 
    ============ ====== ============== ============== ============== ==============
    macros       count  lead SS        lead FF        arrival SS     arrival FF
    ============ ====== ============== ============== ============== ==============
-   ``u_ubuf``   8      4.4 to 83.0    26.5 to 59.6   309.0 to 387.6 185.4 to 218.6
-   ``u_corr``   12     2.3 to 65.7    0.2 to 46.8    333.2 to 392.9 199.7 to 239.0
-   ``u_sgr``    4      27.6 to 56.3   31.1 to 43.5   338.1 to 364.9 202.7 to 215.3
+   ``u_ubuf``   8      31.3 to 70.6   32.9 to 50.9   282.3 to 321.7 168.3 to 186.2
+   ``u_corr``   12     -42.9 to 55.6  -6.3 to 44.1   300.4 to 399.7 176.5 to 231.0
+   ``u_sgr``    4      10.2 to 68.3   14.9 to 47.9   298.9 to 345.4 179.7 to 207.6
    ============ ====== ============== ============== ============== ==============
 
 5 Resets
