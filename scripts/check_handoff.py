@@ -231,6 +231,16 @@ def interpolate(axis, values, x):
     return values[-1]
 
 
+def model_arcs(cell, kind, port, clock):
+    """Number of the model's arcs of one kind from a clock to a port."""
+    pin = lib_pins(cell).get(port)
+    if pin is None:
+        raise ValueError(f"no pin {port}")
+    wanted = {"setup": "setup_rising", "hold": "hold_rising", "clkout": "rising_edge"}[kind]
+    return len([t for t in pin.find("timing")
+                if t.attrs.get("related_pin") == clock and t.attrs.get("timing_type") == wanted])
+
+
 def model_figure(cell, kind, port, clock, rf, load):
     """The model's setup, hold or clock-to-output figure in ps."""
     pin = lib_pins(cell).get(port)
@@ -1015,6 +1025,7 @@ def check_timing(args, res, models, tools):
             res.fail(f"{path} is missing, the block cannot be timed")
             return
     rows = []
+    untimed = []
     for mode in args.modes.split(","):
         sdc = os.path.join(args.handoff, f"lre_{mode}.sdc")
         cell = models.get((mode, "ss"))
@@ -1047,10 +1058,20 @@ def check_timing(args, res, models, tools):
         for kind, port, clock in figures:
             for rf in ("rise", "fall"):
                 label = f"{mode:5s} {kind:6s} {port:12s} {clock:7s} {rf:4s}"
+                values = [block.get((condition, kind, port, clock, rf)) for condition in ("nominal", "derated")]
+                if values == ["none", "none"]:
+                    # The block times no path from this port in this mode (in bist,
+                    # bist_en holds the loader), so the model must have no arc either
+                    arcs = model_arcs(cell, kind, port, clock)
+                    if arcs:
+                        res.fail(f"{label}: the model has {arcs} arc(s) where the block times no path")
+                    else:
+                        untimed.append(label)
+                    continue
                 try:
-                    nominal = float(block[("nominal", kind, port, clock, rf)])
-                    derated = float(block[("derated", kind, port, clock, rf)])
-                except (KeyError, ValueError):
+                    nominal = float(values[0])
+                    derated = float(values[1])
+                except (TypeError, ValueError):
                     res.fail(f"{label}: no figure from the block session")
                     continue
                 try:
@@ -1074,6 +1095,10 @@ def check_timing(args, res, models, tools):
             res.ok(f"{len(rows)} figures within {TOLERANCE_PS:g} ps (worst {worst:.2f} ps)")
         res.note("model and block: nominal (no OCV derate, ports undriven, SDC load); derated: the same")
         res.note("with the SDC's derates, as the block's sign-off times it. The chip applies its own.")
+
+    if untimed:
+        res.ok(f"{len(untimed)} figures untimed in both the model and the block: "
+               + ", ".join(" ".join(label.split()) for label in untimed))
 
     # Corners in order at every mode: SS slower than TT slower than FF
     for mode in MODES:
