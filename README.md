@@ -10,14 +10,15 @@ memory BIST, full scan and clock gating.
 Release 1.3 (RTL of commit c37c24d) carries the second BIST background of
 ECO 1 in the RTL and mends three datapath faults (section "Release 1.3"
 below). Its layout is built anew by the main flow. Run R10 routed it to 0
-violations and, in the flow's own extraction, meets setup in func and bist
-by 5.5 ps at SS and hold by 0.2 ps at FF (`runs/runs.rst`, section 2.42).
-Its sign-off has not ended yet, so release 1.3 is not signed off. Release
-1.1 (commit 88a45ba, run R8) is the last release signed off, with
-**SIGNOFF PASS** at level `lre` in the func, bist and shift modes and a
-passing release run (`runs/runs.rst`, sections 2.36 and 2.37), and its
-hand-off views (built at that commit) stay the current ones until release
-1.3 is signed off.
+violations and meets setup and hold in every mode (setup +5.5 ps at SS in
+func and bist, hold +0.2 ps at FF, flow extraction; the sign-off's slack
+check passes), but its sign-off fails on the clock-pin slew of one clock
+leaf at TT (65.2 ps against 60 ps, `runs/runs.rst`, section 2.42), so
+release 1.3 is not signed off. Release 1.1 (commit 88a45ba, run R8) is the
+last release signed off, with **SIGNOFF PASS** at level `lre` in the func,
+bist and shift modes and a passing release run (`runs/runs.rst`, sections
+2.36 and 2.37), and its hand-off views (built at that commit) stay the
+current ones until release 1.3 is signed off.
 
 ![routed layout](runs/lre_route.png)
 
@@ -99,10 +100,13 @@ eco1-checks`), whose RTL and make files they match.
 
 Points that stay open:
 
-- Release 1.3's layout (run R10) has not finished its sign-off
-  (`signoff/pending`). The earlier run R9 stopped at the global-route
-  check, because the electrical repair after the hold buffers undid the
-  setup repair. The stage now repairs setup once more after them.
+- Release 1.3's layout (run R10) fails the sign-off's clock slew check at
+  TT on one leaf of the register-domain tree (13 pins of `u_bist`, 65.2 ps),
+  which neither the tree stage nor the ECO judges at TT
+  (`signoff/pending`). Its hand-off check fails on two placement buffers
+  that drive no load. The earlier run R9 stopped at the global-route check,
+  because the electrical repair after the hold buffers undid the setup
+  repair; the stage now repairs setup once more after them.
 - A global-route estimate read from the written guides in a session of its
   own put R9 at +1.3 ps where the extraction after the route read
   -111.8 ps, so only the stage's own estimate is used to judge a route.
