@@ -20,6 +20,7 @@ CTS_INPUTS     := $(BACKEND_INPUTS) flow/cts.tcl flow/cluster.tcl flow/balance.t
 SHIFT_INPUTS   := $(BACKEND_INPUTS) flow/shift_repair.tcl
 ROUTE_INPUTS   := $(BACKEND_INPUTS) flow/route.tcl flow/cluster.tcl flow/balance.tcl
 DROUTE_INPUTS  := $(BACKEND_INPUTS) flow/detail_route.tcl flow/cluster.tcl flow/balance.tcl
+LEAF_INPUTS    := $(BACKEND_INPUTS) flow/leaf_split.tcl
 ECO_INPUTS     := $(BACKEND_INPUTS) flow/eco.tcl
 FINISH_INPUTS  := $(BACKEND_INPUTS) flow/finish.tcl
 
@@ -42,16 +43,23 @@ $(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/4_cts.odb $(STAMPS)/ROUTE.sha
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_1_grt.odb $(STAMPS)/DROUTE.sha
 	$(OPENROAD) -log $(BUILD_DIR)/logs/5_detail_route.log flow/detail_route.tcl
 
+# Clock leaves over the clock-pin slew target on extracted parasitics are
+# split, buffers without a load removed, and the changed nets routed again.
+$(BUILD_DIR)/5_2_leaf.odb: $(BUILD_DIR)/5_route.odb $(STAMPS)/LEAF.sha
+	LEAF_STEP=judge $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_leaf_judge.log flow/leaf_split.tcl
+	LEAF_STEP=edit $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_leaf_edit.log flow/leaf_split.tcl
+	LEAF_STEP=route $(OPENROAD) -log $(BUILD_DIR)/logs/5_2_leaf_route.log flow/leaf_split.tcl
+
 # Threshold swaps on extracted parasitics, which leave the routing valid.
 # The rerouting ECO (hold in shift, then sizing, buffers and swaps in func
 # and bist, with the changed nets routed again) stays available as
 # eco-reroute: its detailed route of run R4 did not converge (runs record).
-$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_route.odb $(STAMPS)/ECO.sha
+$(BUILD_DIR)/5_eco.odb: $(BUILD_DIR)/5_2_leaf.odb $(STAMPS)/ECO.sha
 	ECO_STEP=swap $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_swap.log flow/eco.tcl
 	ECO_STEP=apply $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_apply.log flow/eco.tcl
 
 .PHONY: eco-reroute
-eco-reroute: $(BUILD_DIR)/5_route.odb
+eco-reroute: $(BUILD_DIR)/5_2_leaf.odb
 	ECO_STEP=shift $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_shift.log flow/eco.tcl
 	ECO_STEP=func $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_func.log flow/eco.tcl
 	ECO_STEP=route $(OPENROAD) -log $(BUILD_DIR)/logs/5_eco_route.log flow/eco.tcl

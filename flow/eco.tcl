@@ -111,7 +111,7 @@ proc slack_lines {label} {
 # Threshold swaps applied to the routed database
 # ----------------------------------------------------------------------------
 if {$step eq "apply"} {
-  read_db $build/5_route.odb
+  read_db $build/5_2_leaf.odb
   set db [ord::get_db]
   set block [ord::get_db_block]
   set handle [open $build/5_eco_swaps.txt]
@@ -121,7 +121,7 @@ if {$step eq "apply"} {
     lassign $line name master
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      error "eco: no instance $name in 5_route.odb"
+      error "eco: no instance $name in 5_2_leaf.odb"
     }
     $inst swapMaster [$db findMaster $master]
     incr count
@@ -238,7 +238,7 @@ if {$step eq "apply"} {
 }
 
 if {$step in {shift swap}} {
-  read_db $build/5_route.odb
+  read_db $build/5_2_leaf.odb
 } else {
   read_db $build/5_eco_shift.odb
 }
