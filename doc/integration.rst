@@ -8,23 +8,16 @@ Nichel-LRE integration notes
 Nichel-LRE (top module ``lre_top``) is placed in the chip as one flat hard
 block of 271.026 x 216.810 um, with the core 1.35 um inside the die at the
 west and east edges and 1.08 um at the north and south edges. It holds 24
-SRAM macros and 140,790 standard cells (release 1.3, run R10), runs its datapath on ``clk`` at
+SRAM macros and 140,793 standard cells (release 1.3, run R11), runs its datapath on ``clk`` at
 1.0625 GHz (941 ps) and its register port on ``reg_clk`` at 100 MHz, and has
 three modes (func, bist and shift), 16 scan chains and memory BIST. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid.
 
-The measured figures come from the rebuild of release 1.0 from a clean
-checkout (run R6, flow of commit 3acfee2) and from the whole sign-off run on
-its final database, which gave SIGNOFF PASS (the run record, section 2.33),
-except where a table names an earlier run. Release 1.1 (run R8) has the same
-outline, pins, grid and RTL, and a new placement, tree and routing. Its
-sign-off figures are in the run record, section 2.36, its release run
-passed (section 2.37), and its hand-off views replace those of release
-1.0. Its bist and shift power by ``make mode-power`` was 189.4 and
-82.2 mW, with the IR drops of Table 10.1. Release 1.3 (run R10) has the
-same outline, pins and grid, with new RTL, placement, tree and routing.
-Tables 4.1 and 4.2 give its final database, and its figures are in the
-run record, section 2.42.
+The measured figures are those of release 1.3, from the final database of
+run R11 and from the whole sign-off run on it, which gave SIGNOFF PASS (the
+run record, section 2.43), except where a table names an earlier run.
+Release 1.3 has the outline, pins and grid of releases 1.0 and 1.1, with new
+RTL, placement, tree and routing.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1
 and 4.2, the timing models, the power of Table 10.1 and the IR drops of
@@ -105,9 +98,9 @@ the assumed M8 straps, 40 um apart for each rail and interleaved 20 um.
    ====== ============================= ==================================
 
 The block's IR figures hold for this grid or a denser one. In the sign-off
-of release 1.0 the drop was 1.56% (10.9 mV) on VDD and 1.81% (12.6 mV) on VSS,
-against the specification's 3% on each rail (21 mV), and R5 gave 1.56% and
-1.80%. R4, with the straps of P5 and half
+of release 1.3 (run R11) the drop was 1.59% (11.1 mV) on VDD and 1.80%
+(12.6 mV) on VSS, against the specification's 3% on each rail (21 mV).
+Release 1.0 gave 1.56% and 1.81%, and R5 1.56% and 1.80%. R4, with the straps of P5 and half
 the feed points, gave 1.60% and 2.12%, and R1's narrower straps 2.888% and
 4.861%. The 1.088 um straps of P5 to R4 broke the kit's M7.W.2 rule, which
 the straps of R5 meet.
@@ -149,17 +142,17 @@ Table 4.1 gives the clock arrival at the register clock pins from the
 the same trees. The port budgets of section 8.2 count from the mean arrival,
 and chip registers that face the block are balanced to it.
 
-.. table:: Table 4.1 Clock arrival at the register clock pins, release 1.3 final database, run R10 (ps)
+.. table:: Table 4.1 Clock arrival at the register clock pins, release 1.3 final database, run R11 (ps)
 
    =========== =========== ====== ====== ====== ====== ====== ======
    mode        domain      corner sinks  min    mean   max    skew
    =========== =========== ====== ====== ====== ====== ====== ======
-   func, bist  ``clk``     SS     13,755 315.8  357.4  400.9  85.1
-   func, bist  ``clk``     FF     13,755 191.8  222.5  265.0  73.3
-   func, bist  ``reg_clk`` SS     121    125.5  128.1  131.8  6.3
+   func, bist  ``clk``     SS     13,755 315.7  357.6  399.6  83.8
+   func, bist  ``clk``     FF     13,755 192.1  222.7  264.1  72.0
+   func, bist  ``reg_clk`` SS     121    125.6  128.2  132.0  6.3
    func, bist  ``reg_clk`` FF     121    74.8   77.3   80.1   5.3
-   shift       both        SS     13,876 315.8  357.7  400.9  85.1
-   shift       both        FF     13,876 191.8  222.6  265.0  73.3
+   shift       both        SS     13,876 315.7  357.9  399.6  83.8
+   shift       both        FF     13,876 192.1  222.8  264.1  72.0
    =========== =========== ====== ====== ====== ====== ====== ======
 
 The rows come from the flow's clock report of the final database. In shift
@@ -167,9 +160,9 @@ both domains run from ``clk``: the test clock is tapped from the ``clk``
 tree ahead of its leaves, so the register domain arrives among the core
 flops (R1 tapped it after the whole tree, about 440 ps behind). In func and
 bist the 196 ``clk`` registers on port paths that the flow's report lists
-lie from 12.9 ps before to 2.7 ps after the mean at SS and from 5.5 ps
-before to 10.0 ps after it at FF, within the specification's 47.05 ps, and
-the 75 ``reg_clk`` port registers within 2.7 ps of theirs.
+lie from 14.1 ps before to 3.0 ps after the mean at SS and from 6.3 ps
+before to 10.2 ps after it at FF, within the specification's 47.05 ps, and
+the 75 ``reg_clk`` port registers within 2.6 ps of theirs.
 
 4.2 Macro clock lead
 --------------------
@@ -181,23 +174,24 @@ after its launching flops at SS, because its tap was chosen before the
 global route stage balanced the tree again (runs record, section 2.27). The
 ECO gave the two buffers that clock that macro alone the faster threshold,
 which brought it to 7.0 ps after its launching flops in release 1.0
-(runs record, sections 2.30 and 2.33). In release 1.3 (run R10) the
-correlation banks ``u_corr.g_bank[1]`` and ``[3]`` are clocked after their
-launching flops, by up to 42.9 ps at SS and 6.3 ps at FF, and their input
-hold is met by the flow's hold buffers instead (0.5 ps of slack at the
-worst bank in the flow's report).
+(runs record, sections 2.30 and 2.33). In release 1.3 (run R11) six
+correlation banks (``u_corr.g_bank[0]``, ``[1]``, ``[3]``, ``[6]``, ``[7]``
+and ``[8]``) are clocked after their launching flops at SS or FF, by up to
+43.1 ps at SS and 6.5 ps at FF, and their input hold is met by the flow's
+hold buffers instead (0.4 ps of slack at the worst bank in the flow's
+report).
 Table 4.2 gives the lead (the launching flops' mean arrival less the
 macro's) and the macro clock arrival, from the flow's clock report of the
 final database, which covers SS and FF only.
 
-.. table:: Table 4.2 Macro clock lead and arrival, release 1.3 final database, run R10 (ps)
+.. table:: Table 4.2 Macro clock lead and arrival, release 1.3 final database, run R11 (ps)
 
    ============ ====== ============== ============== ============== ==============
    macros       count  lead SS        lead FF        arrival SS     arrival FF
    ============ ====== ============== ============== ============== ==============
-   ``u_ubuf``   8      31.3 to 70.6   32.9 to 50.9   282.3 to 321.7 168.3 to 186.2
-   ``u_corr``   12     -42.9 to 55.6  -6.3 to 44.1   300.4 to 399.7 176.5 to 231.0
-   ``u_sgr``    4      10.2 to 68.3   14.9 to 47.9   298.9 to 345.4 179.7 to 207.6
+   ``u_ubuf``   8      30.5 to 69.0   32.2 to 49.1   283.4 to 322.0 169.5 to 186.3
+   ``u_corr``   12     -43.1 to 55.7  -6.5 to 44.4   300.4 to 400.1 176.6 to 231.3
+   ``u_sgr``    4      10.5 to 67.7   15.2 to 47.6   299.1 to 345.5 180.0 to 207.7
    ============ ====== ============== ============== ============== ==============
 
 5 Resets
@@ -266,9 +260,10 @@ clock is timed. Table 7.1 gives the chains.
    R1          16       13,495         843 to 844
    P5          16       13,468         841 to 842
    R4 to R6    16       13,830         864 to 865
+   R11         16       13,872         867
    =========== ======== ============== ===================
 
-A full load of the R6 chains takes 865 shift cycles (4.33 us at 200 MHz).
+A full load of the R11 chains takes 867 shift cycles (4.34 us at 200 MHz).
 ``SDFHx1`` has only an inverted output, and the chains invert between some
 flops. The hand-off carries the chain order of its own netlist as a text
 view. A header line per chain gives its length and whether ``scan_out`` is
@@ -373,14 +368,14 @@ specification, table 3.2, is the reference for the register map.
 ========
 
 Power was measured at TT with extracted parasitics, on the activity of a
-gate-level simulation of each mode with every pin annotated. In func mode
-this is the ``workload`` bench run of the release 1.0 sign-off (two
-superblocks at full rate, ``clk`` at 941 ps, ``reg_clk`` at 10 ns). In bist
-mode it is one BIST run over all 24 macros, the 2,571 ``clk`` cycles at
-941 ps from the start pulse to ``bist_done``, with ``reg_clk`` at 10 ns. In
-shift mode it is the 1,794 clocks at 5 ns of the scan shift simulation,
-which shifts a pseudo-random pattern through all 16 chains. The bist and
-shift figures were measured on the signed-off build of commit 3acfee2 by
+gate-level simulation of each mode with every pin annotated, on the final
+layout of release 1.3 (run R11). In func mode this is the ``workload``
+bench run of the sign-off (two superblocks at full rate, ``clk`` at
+941 ps, ``reg_clk`` at 10 ns). In bist mode it is one BIST run over all 24
+macros, the 5,131 ``clk`` cycles at 941 ps from the start pulse to
+``bist_done``, with ``reg_clk`` at 10 ns. In shift mode it is the 1,798
+clocks at 5 ns of the scan shift simulation, which shifts a pseudo-random
+pattern through all 16 chains. The bist and shift figures come from
 ``make mode-power``, which simulates the final netlist and writes its table
 to ``reports/mode_power.txt`` in the build. Table 10.1 gives the power of
 each mode and its static IR drop on each rail.
@@ -390,25 +385,25 @@ each mode and its static IR drop on each rail.
    ===== ====== ====== ====== ============= ========== ============= ======= ====== ======
    mode  clk    total  macros combinational sequential clock network leakage IR VDD IR VSS
    ===== ====== ====== ====== ============= ========== ============= ======= ====== ======
-   func  941 ps 202.7  153.0  16.7          14.7       18.3          3.3     1.56   1.81
-   bist  941 ps 189.4  152.8  7.9           11.1       17.6          3.4     1.42   1.79
-   shift 5 ns   82.7   59.9   11.2          6.1        5.5           3.3     0.39   0.61
+   func  941 ps 202.3  153.0  16.1          14.7       18.4          3.3     1.59   1.80
+   bist  941 ps 189.4  152.8  8.1           11.2       17.3          3.4     1.66   1.92
+   shift 5 ns   82.2   59.9   10.7          6.2        5.4           3.3     0.41   0.61
    ===== ====== ====== ====== ============= ========== ============= ======= ====== ======
 
-The func parts are the sign-off's power of each instance, summed by cell
-type, with the cells that drive clock nets counted as the clock network. R5
-gave 201.9 mW. The bist and shift parts are the groups of OpenROAD's power
-report, whose clock network holds the clock buffers and clock gates. The
-macro figures count both the macros' Liberty power and the specification's
-figure for each macro, 2.0 mW for each ``fakeram_256x128`` and 1.2 mW for
-each two-port macro (the run record, section 2.7). As the macros have
-typical views only and their figures are the specification's, every figure
-of Table 10.1 is an estimate.
+The func parts are the sign-off's power groups and its IR check. The bist
+and shift parts are the groups of OpenROAD's power report, whose clock
+network holds the clock buffers and clock gates. Leakage is part of each
+group and is also given on its own. The macro figures count both the
+macros' Liberty power and the specification's figure for each macro,
+2.0 mW for each ``fakeram_256x128`` and 1.2 mW for each two-port macro (the
+run record, section 2.7). As the macros have typical views only and their
+figures are the specification's, every figure of Table 10.1 is an
+estimate.
 
 The IR analysis of bist and shift uses the grid, the feed points of Table
 2.3 and the kit's layer resistances as the sign-off does, with the power of
-each instance from the mode's own run. Bist is the worse of the two test
-modes. Its drop of 9.9 mV on VDD is below that of func and its 12.6 mV on
-VSS equals it, within the specification's 3% (21 mV) on each rail. In shift
+each instance from the mode's own run. Bist has the largest drop of the
+three modes, 11.6 mV on VDD and 13.4 mV on VSS against 11.1 and 12.6 mV in
+func, within the specification's 3% (21 mV) on each rail. In shift
 mode the macros run on the 5 ns shift clock with enables that follow
 whatever the chains hold, and their Liberty power is 24.7 mW.

@@ -856,7 +856,7 @@ of standard cells, 1.1% more, which puts the utilization at synthesis at
 
 The RTL of release 1.3 is frozen at commit c37c24d, the last commit that
 changed ``rtl/``. Layout runs R1 to R8 used the RTL of commit 4a88c33, and runs
-R9 and R10 use that of c37c24d, which adds the second BIST background and the three
+R9 to R11 use that of c37c24d, which adds the second BIST background and the three
 mends of the interface and self-guided pipe. An RTL change needs a reason
 from a report, a review or a failing test, and gets the same design review as
 the plan.

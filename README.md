@@ -9,63 +9,62 @@ memory BIST, full scan and clock gating.
 
 Release 1.3 (RTL of commit c37c24d) carries the second BIST background of
 ECO 1 in the RTL and mends three datapath faults (section "Release 1.3"
-below). Its layout is built anew by the main flow. Run R10 routed it to 0
-violations and meets setup and hold in every mode (setup +5.5 ps at SS in
-func and bist, hold +0.2 ps at FF, flow extraction; the sign-off's slack
-check passes), but its sign-off fails on the clock-pin slew of one clock
-leaf at TT (65.2 ps against 60 ps, `runs/runs.rst`, section 2.42), so
-release 1.3 is not signed off. Release 1.1 (commit 88a45ba, run R8) is the
-last release signed off, with **SIGNOFF PASS** at level `lre` in the func,
-bist and shift modes and a passing release run (`runs/runs.rst`, sections
-2.36 and 2.37), and its hand-off views (built at that commit) stay the
-current ones until release 1.3 is signed off.
+below). Its layout is built anew by the main flow. Run R11 (R10's routed
+database with its clock leaves split, `runs/runs.rst`, section 2.43) gave
+**SIGNOFF PASS** at level `lre` in the func, bist and shift modes, with the
+project's own checks of the final layout passing beside it. Its hand-off
+views are built by `make handoff` and pass their check. The release run
+(`signoff run --release`) was not made for release 1.3. Release 1.1
+(commit 88a45ba, run R8) was the last release signed off before it.
 
 ![routed layout](runs/lre_route.png)
 
-Final layout of run R10, release 1.3 (standard cells and fill in light blue,
+Final layout of run R11, release 1.3 (standard cells and fill in light blue,
 registers in dark blue, macros in orange): unit buffer row in the middle,
 correlation banks to the north, self-guided macros to the south, the monitor
 keep-out empty at the southwest corner.
 
 ## Targets and results
 
-The table gives each target against the whole sign-off of release 1.1
-(run R8, one `make signoff` from a fresh clone of commit 88a45ba; figures
-in `runs/signoff.csv`, record in `runs/runs.rst`, section 2.36). Every
-timing, power and IR figure rests on the typical-only SRAM views and is an
-estimate. The bench figures of release 1.3 on its RTL are 109,123 cycles
-for one luma and two chroma units and 5,131 cycles for a BIST run.
+The table gives each target against the whole sign-off of release 1.3, run
+R11, which `make signoff` made on the build of commit 2f65442. Its figures
+are kept in `runs/signoff.csv` and its record is in `runs/runs.rst`,
+section 2.43. Every timing, power and IR figure rests on the typical-only
+SRAM views and is an estimate.
 
 | target | specification | result |
 |---|---|---|
-| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +5.0 ps |
-| hold, func | >= 0 at SS, TT and FF | +3.0 / +1.6 / +2.8 ps |
-| hold, bist | >= 0 at SS, TT and FF | +3.0 / +1.6 / +0.3 ps |
-| scan shift at 200 MHz | setup and hold >= 0 | setup +1,840.7 ps, hold +3.0 / +1.6 / +2.8 ps |
-| port-register skew | <= 47.05 ps (5% of the period) | 31.5 ps SS, 26.5 TT, 23.9 FF |
-| clock-pin slew at TT | <= 60 ps | 49.1 ps |
-| slew, capacitance, fanout | slew <= 320 ps | no pin over |
+| core clock, func and bist, SS 0.63 V 100 C | 941 ps, setup slack >= 0 | +5.9 ps (TT +187.1, FF +253.9) |
+| hold, func | >= 0 at SS, TT and FF | +3.3 / +6.4 / +0.4 ps |
+| hold, bist | >= 0 at SS, TT and FF | +2.6 / +6.4 / +0.2 ps |
+| scan shift at 200 MHz | setup and hold >= 0 | setup +67.6 ps (port `smp_ready`), hold +3.3 / +4.9 / +0.4 ps |
+| port-register skew | <= 47.05 ps (5% of the period) | 27.1 ps SS, 15.0 TT, 15.8 FF |
+| clock-pin slew at TT | <= 60 ps | 53.8 ps |
+| slew, capacitance, fanout | slew <= 320 ps | no pin over (worst 317.3 ps at SS) |
 | port budgets | 376 ps in and 470 ps out at the core clock, 4.0 ns on the register port, 2.25 ns on every pin at shift | met, inside the slack above |
 | keep-out, pins, layers | 30 x 30 um southwest, only M6 and M7 above; pins on their edges; signals on M1 to M7 | floorplan check passes on the final layout |
 | throughput, one luma and two chroma units | <= 120,000 cycles | 109,123 cycles (bench, RTL and netlists) |
-| BIST run over 24 macros | <= 40,000 cycles | 2,571 cycles on the final netlist, every macro passes |
-| static IR drop | <= 3% per rail | VSS 1.80% (12.6 mV), VDD 1.56% (10.9 mV) |
-| SLVT share | <= 35% of cells | 4.0% |
-| scan chains | 16, lengths within 10% | 16 of 864 to 865 flops; shift simulation 0 of 14,890 bits wrong |
-| standard cells (estimate) | about 50,000 | 128,535 in the synthesized netlist, 140,046 routed |
-| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um, 52.7% at synthesis |
+| BIST run over 24 macros | <= 40,000 cycles | 5,131 cycles on the final netlist, every macro passes; bridged-bit runs 7 of 7 |
+| static IR drop | <= 3% per rail | VSS 1.80% (12.6 mV), VDD 1.59% (11.1 mV) |
+| SLVT share | <= 35% of cells | 4.3% (6,013 cells) |
+| scan chains | 16, lengths within 10% | 16 of 867 flops; shift simulation 0 of 14,912 bits wrong |
+| standard cells (estimate) | about 50,000 | 129,625 in the synthesized netlist, 140,793 routed (pending) |
+| outline, fixed at RTL freeze | 1.25:1, 52% at synthesis | die 271.026 x 216.810 um |
 | routing and DRC | no violation, signals on M1 to M7 | 0 router markers; DRC and LVS pass |
 | netlist against RTL | proved equal | equiv and rtl pass |
-| power, func at TT | -- | 202.4 mW |
-| power and IR drop, bist and shift at TT | IR drop <= 3% per rail | bist 189.4 mW, VDD 1.42%, VSS 1.79%; shift 82.2 mW, VDD 0.39%, VSS 0.61% (`make mode-power`) |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 28 checks passed, 8 of 8 planted faults caught; release run SIGNOFF PASS, 29 checks passed, 9 of 9 faults caught (the lock check has nothing to compare in a stand-alone clone) |
+| power, func at TT | -- | 202.3 mW |
+| power and IR drop, bist and shift at TT | IR drop <= 3% per rail | bist 189.4 mW, VDD 1.66%, VSS 1.92%; shift 82.2 mW, VDD 0.41%, VSS 0.61% (`make mode-power`) |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 29 checks passed, 9 of 9 planted faults caught |
 
+Release 1.1 (run R8) had setup +5.0 ps at SS, hold +2.8 ps (func) and
++0.3 ps (bist) at FF, a clock-pin slew of 49.1 ps at TT and a BIST run of
+2,571 cycles with one data background (`runs/runs.rst`, section 2.36).
 
 ## Release 1.3
 
 Release 1.3 carries the second BIST background of ECO 1 in the RTL and
 mends three faults of the datapath, so the block is laid out anew by the
-main flow (run R9) instead of by an engineering change.
+main flow (runs R9 to R11) instead of by an engineering change.
 
 - BIST runs two March C- passes, the second with bit `i` of every word
   written and expected as the value XOR `i mod 2`, so a bridge between two
@@ -100,11 +99,14 @@ eco1-checks`), whose RTL and make files they match.
 
 Points that stay open:
 
-- Release 1.3's layout (run R10) fails the sign-off's clock slew check at
-  TT on one leaf of the register-domain tree (13 pins of `u_bist`, 65.2 ps),
-  which neither the tree stage nor the ECO judges at TT
-  (`signoff/pending`). Its hand-off check fails on two placement buffers
-  that drive no load. The earlier run R9 stopped at the global-route check,
+- The flop clock pins are held to 60 ps at TT, and the leaf stage on the
+  routed database keeps them there (53.8 ps). Clock gates and macro clock
+  pins are not held to it: in R10's extraction at TT some clock gate
+  inputs on trunk nets read up to 155 ps and the macro clock pins about
+  80 ps, within the library's 320 ps. The SDC sets no clock slew limit.
+- Hold at FF is met by 0.2 ps in bist and 0.4 ps in func and shift (run
+  R11), so a layout change of any size needs the ECO's hold swaps again.
+- The earlier run R9 stopped at the global-route check,
   because the electrical repair after the hold buffers undid the setup
   repair; the stage now repairs setup once more after them.
 - A global-route estimate read from the written guides in a session of its
@@ -158,7 +160,8 @@ keep CI short) with the placement checks of every mode, `signoff run
 | `make route-image` | `runs/lre_route.png`, the final layout |
 | `make cts` | `4_1_cts.odb` after the tree, `4_cts.odb` after shift-mode repair, clock arrival and skew per corner |
 | `make route` | `5_1_grt.odb` after global routing and repair (or `5_1_grt_stopped.odb` when overflow or setup stops it), `5_route.odb` after detailed routing |
-| `make eco` | `5_eco.odb`: threshold swaps chosen on extracted parasitics (the clock buffers of a late macro first, then setup and hold on data paths) and applied to the routed database, which needs no new routing |
+| `make build/lre/5_2_leaf.odb` | clock leaves whose flop clock pins are over 55 ps at TT on extracted parasitics split in two, buffers without a load removed, and the changed nets routed again |
+| `make eco` | `5_eco.odb`: threshold swaps chosen on extracted parasitics (the clock buffers of a late macro first, then setup and hold on data paths) and applied to `5_2_leaf.odb`, which needs no new routing |
 | `make eco-reroute` | the rerouting ECO (hold buffers, sizing and swaps, changed nets routed again); its detailed route did not converge on R4 |
 | `make finish` | `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.gds`, timing per mode and corner |
 | `make handoff` | `build/lre/handoff`: timing model per mode and corner, abstract LEF, GDS, netlist, SPEF, SDC, chain order, BIST register map, and the check that reads them back |
