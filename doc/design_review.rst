@@ -189,8 +189,9 @@ plan. Table 3.1 lists the failing case and the review's findings.
 The review also found that the timing checks of the macros take the 50 ps
 hold of their typical view without the 10% derate, which the SDC applies to
 cell delays only. At 55 ps, release 1.1's worst hold slack at the fast corner
-in bist mode would be -4.7 ps instead of +0.3 ps. This concerns release 1.1
-as built and is listed among its open points.
+in bist mode would be -4.7 ps instead of +0.3 ps, and that of release 1.3
+(run R11) -4.8 ps instead of +0.2 ps, on 13 macro input pins in bist and 22
+in func. It is listed among the open points of the README.
 
 4 Review of the radius-2 self-guided filter
 ===========================================

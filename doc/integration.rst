@@ -120,7 +120,7 @@ no cell there. A hard placement blockage with a 2 um halo covers 0 to 32 um,
 and the standard cell rows stop at its edge, which keeps the cell rails out.
 Routing obstructions on M1 to M5 cover the square and the M5 straps stop at
 it, which leaves M6 and M7 as the only layers that the block may use there.
-In R1 and R4 to R6 the block's only wiring in the square was on M6 and M7.
+In R1, R4 to R6 and R11 the block's only wiring in the square was on M6 and M7.
 M1 to M5 are free for the monitor and for the chip's wiring to it. The
 project's floorplan check fails on any block wire or via below M6 inside the
 square.
@@ -128,8 +128,8 @@ square.
 The abstract view of the hand-off leaves M1 to M5 open over the square.
 OpenROAD's abstract writer turns the keep-out's routing blockages into
 obstructions on M1 to M5, so the hand-off LEF is that view with those
-removed. The views of R6 have no M1 to M5 obstruction over the square, and
-its 159 M6 and M7 shapes there are obstructed.
+removed. The views of release 1.3 (run R11) have no M1 to M5 obstruction
+over the square, and its 159 M6 and M7 shapes there are obstructed.
 
 4 Clocks
 ========

@@ -119,9 +119,14 @@ Points that stay open:
   does not assert it, because the sign-off's design check fails a bench
   that reaches inside the design.
 - The macro timing checks take the 50 ps hold of the typical macro view
-  without the 10% derate, which the SDC applies to cell delays only. At
-  55 ps the worst hold at FF in bist mode of release 1.1 would be -4.7 ps
-  (design review, section 3). This is not fixed.
+  without the 10% derate, which the SDC applies to cell delays only
+  (design review, section 3). With the derate on the check values as well,
+  the final database of run R11 would miss hold at FF on 22 macro input
+  pins in func (worst -4.6 ps, a lane accumulator to a bank's write data)
+  and 13 in bist (worst -4.8 ps), in a diagnostic timing run on the
+  sign-off's FF extraction. The derate belongs in the SDC, which every
+  stage from the floorplan reads, so it needs a new layout run and is not
+  fixed.
 - A hold swap of the flow's ECO could give back a slew swap's flavour, since
   the hold step does not check slew. It did not happen in runs R7 and R8.
 - The databases of two builds of release 1.1 differed in about 50 bytes
