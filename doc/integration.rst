@@ -13,10 +13,10 @@ SRAM macros and 140,793 standard cells (release 1.3, run R11), runs its datapath
 three modes (func, bist and shift), 16 scan chains and memory BIST. Signals
 use M1 to M7, and M8 and M9 are left to the chip's grid.
 
-The measured figures are those of release 1.3, from the final database of
-run R11 and from the whole sign-off run on it, which gave SIGNOFF PASS (the
-run record, section 2.43), except where a table names an earlier run.
-Release 1.3 has the outline, pins and grid of releases 1.0 and 1.1, with new
+The measured figures are those of release 1.3, except where a table names
+an earlier run. They come from the final database of run R11 and from the
+whole sign-off run on it, which gave SIGNOFF PASS, as did the release run
+(the run record, section 2.43). Release 1.3 has the outline, pins and grid of releases 1.0 and 1.1, with new
 RTL, placement, tree and routing.
 
 The macros have a typical timing view only. The clock figures of Tables 4.1

@@ -13,9 +13,10 @@ below). Its layout is built anew by the main flow. Run R11 (R10's routed
 database with its clock leaves split, `runs/runs.rst`, section 2.43) gave
 **SIGNOFF PASS** at level `lre` in the func, bist and shift modes, with the
 project's own checks of the final layout passing beside it. Its hand-off
-views are built by `make handoff` and pass their check. The release run
-(`signoff run --release`) was not made for release 1.3. Release 1.1
-(commit 88a45ba, run R8) was the last release signed off before it.
+views are built by `make handoff` and pass their check, and the release run
+(`signoff run --release`) on that build gave **SIGNOFF PASS** with 30
+checks passed (`runs/excerpts/r11_release.txt`). Release 1.1 (commit
+88a45ba, run R8) was the release signed off before it.
 
 ![routed layout](runs/lre_route.png)
 
@@ -54,7 +55,7 @@ SRAM views and is an estimate.
 | netlist against RTL | proved equal | equiv and rtl pass |
 | power, func at TT | -- | 202.3 mW |
 | power and IR drop, bist and shift at TT | IR drop <= 3% per rail | bist 189.4 mW, VDD 1.66%, VSS 1.92%; shift 82.2 mW, VDD 0.41%, VSS 0.61% (`make mode-power`) |
-| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 29 checks passed, 9 of 9 planted faults caught |
+| sign-off | SIGNOFF PASS in every mode | SIGNOFF PASS lre, 29 checks passed, 9 of 9 planted faults caught; release run SIGNOFF PASS, 30 checks, 10 of 10 faults |
 
 Release 1.1 (run R8) had setup +5.0 ps at SS, hold +2.8 ps (func) and
 +0.3 ps (bist) at FF, a clock-pin slew of 49.1 ps at TT and a BIST run of
